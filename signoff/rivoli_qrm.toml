@@ -1,0 +1,52 @@
+# ==============================================================
+# rivoli_qrm.toml
+# Sign-off configuration of the Rivoli-QRM block
+# ==============================================================
+
+include = "signoff/rivoli_qrm.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/asap7/rivoli_qrm/base/1_2_yosys.v"
+odb   = "build/orfs/results/asap7/rivoli_qrm/base/6_final.odb"
+gds   = "build/orfs/results/asap7/rivoli_qrm/base/6_final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rivoli_qrm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rivoli_qrm_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after floorplan and global placement"
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+[power]
+workload = "test=workload"
