@@ -139,7 +139,8 @@ values from the input.
 One delta QP is sent for each effective group, after its last level beat
 has been sent. dqp_data holds the delta of specification section 2.7.
 When dqp_coded is 0 the target encoder codes no delta and the group
-takes the predicted QP, dqp_qp - dqp_data.
+takes the predicted QP, which is dqp_qp - dqp_data modulo 64 for an
+HEVC target and modulo 76 for VVC.
 
 level_valid and dqp_valid fall only after a handshake. A level beat
 waits for level_ready in the two-entry buffer, and while the buffer is

@@ -72,21 +72,24 @@ a CU gets the CU's QP.
 2.3 Chroma QPs
 --------------
 
-Three 76-entry tables (Cb, Cr and joint Cb-Cr) map a clipped index to a
-target chroma QP' from 0 to 75. With the signed picture offsets
-``cb_offset``, ``cr_offset`` and ``joint_offset``::
+Three 76-entry tables (Cb, Cr and joint Cb-Cr) map a luma QP' to a
+target chroma QP' from 0 to 75. The signed picture offsets
+``cb_offset``, ``cr_offset`` and ``joint_offset`` are added before the
+lookup for an HEVC target and after it for a VVC target, as the two
+standards do::
 
-    top    = 69 for an HEVC target, 75 for a VVC target
-    index  = min(max(qp_group + offset, 0), top)
-    qp'c   = table[index]
+    HEVC   qp'c = table[min(max(qp_group + offset, 0), 69)]
+    VVC    qp'c = min(max(table[qp_group] + offset, 0), 75)
 
 The tables are loaded by software. The table for an HEVC target holds
 HEVC's fixed mapping, and those for a VVC target hold the sequence's
 chroma QP mapping tables, all in QP' units (plus 12).
 
 The component code of a chroma TB selects Cb, Cr or joint. A joint TB
-carries the joint Cb-Cr residual of a VVC target. It is dequantized as
-Cb and requantized with the joint QP.
+carries the joint Cb-Cr residual of a VVC target. It takes the Cb
+units' place in the buffer and in the output order, is dequantized as Cb
+with the Cb weights, and is requantized with the joint QP and the Cb
+reciprocals. The Cr TB of the same area is still sent, with zero levels.
 
 2.4 Dequantization
 ------------------

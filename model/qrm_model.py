@@ -186,8 +186,9 @@ def group_mean(values):
 
 
 def chroma_qp(table, qp_group, offset, tgt_vvc):
-    top = 75 if tgt_vvc else 69
-    return table[min(max(qp_group + offset, 0), top)]
+    if tgt_vvc:
+        return min(max(table[min(max(qp_group, 0), 75)] + offset, 0), 75)
+    return table[min(max(qp_group + offset, 0), 69)]
 
 
 def delta_qp(qp, pred, tgt_vvc):
