@@ -136,8 +136,9 @@ cut into beats of N levels, the last beat taking the rest. level_index,
 level_tb_x, level_tb_y, level_tb_size and level_comp repeat the TB's
 values from the input.
 
-One delta QP is sent for each effective group, after its last level beat
-has been sent. dqp_data holds the delta of specification section 2.7.
+One delta QP is sent for each effective group, once its last level beat
+has left the requantizer. The two output streams are independent, so a
+delta QP can be taken before the last level beats of its group. dqp_data holds the delta of specification section 2.7.
 When dqp_coded is 0 the target encoder codes no delta and the group
 takes the predicted QP, which is dqp_qp - dqp_data modulo 64 for an
 HEVC target and modulo 76 for VVC.
@@ -201,14 +202,20 @@ with SLVERR and changes nothing.
 =================  ===========================================================
 Field              Rule
 =================  ===========================================================
-W, H               Multiples of 8 (16 for an AVC source), 8 to 8192
+W, H               Multiples of 8, 8 to 8192
 GROUP              0 for G = 8, 1 for 16, 2 for 32
-slice QP'Y         0 to 63 for an HEVC target, 0 to 75 for VVC
+slice QP'Y         0 to 75
 offsets            -12 to 12
 table entries      0 to 75
 source weights     1 to 255
 target weights     8 to 255
 =================  ===========================================================
+
+Rules that join two registers are checked when START is written, so
+that the registers can be written in any order. START is refused with
+SLVERR, and the block stays idle, when the source is AVC and W or H is
+not a multiple of 16, or when the target is HEVC and the slice QP'Y is
+above 63.
 
 A 4x4 slot uses rows 0 to 3 and columns 0 to 3. A source-weight SRAM word
 holds two rows, so rows are written in pairs, the even row first. The

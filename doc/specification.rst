@@ -264,7 +264,7 @@ qrm_predictor          Delta QP and coded flag of each effective group.
 qrm_axi_slave          AXI4-Lite protocol registers in the AXI clock.
 qrm_config             Register file, tables, matrix loading, picture
                        control and the configuration-busy flag.
-qrm_recip_divider      Serial divider for reciprocals and group means.
+qrm_serial_divider     Serial divider for reciprocals and group means.
 qrm_sram_256x64 and    SRAM wrappers.
 qrm_sram_256x32
 qrm_clock_gate         Clock gate wrapper (test enable from scan_en).

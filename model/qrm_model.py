@@ -443,7 +443,7 @@ def config_writes(config, tables, source_matrices, target_matrices):
     for slot in sorted(target_matrices):
         writes += matrix_writes(REG_TGT_WEIGHT, REG_TGT_DC, slot, target_matrices[slot])
 
-    # picture registers, PIC_CFG first since the size and slice QP rules depend on it
+    # picture registers
     writes.append(ConfigWrite(REG_PIC_CFG, config.pic_cfg_word()))
     writes.append(ConfigWrite(REG_PIC_SIZE, config.pic_size_word()))
     writes.append(ConfigWrite(REG_SLICE_QP, config.slice_qp))
@@ -482,6 +482,8 @@ class RegisterFile:
             if self.running:
                 return SLVERR
             if data & 1:
+                if not self.start_allowed():
+                    return SLVERR
                 self.running = True
             return OKAY
 
@@ -491,6 +493,15 @@ class RegisterFile:
         if self.running:
             return SLVERR
         return handler(address, data)
+
+    def start_allowed(self):
+        width = self.pic_size & 0x3FFF
+        height = (self.pic_size >> 16) & 0x3FFF
+        if not self.pic_cfg & 1 and (width % 16 or height % 16):
+            return False
+        if not self.pic_cfg & 2 and self.slice_qp > 63:
+            return False
+        return True
 
     def decode(self, address):
         if address == REG_PIC_SIZE:
@@ -515,9 +526,8 @@ class RegisterFile:
         return None
 
     def write_pic_size(self, address, data):
-        step = 8 if self.pic_cfg & 1 else 16
         for value in (data & 0x3FFF, (data >> 16) & 0x3FFF):
-            if value < 8 or value > 8192 or value % step:
+            if value < 8 or value > 8192 or value % 8:
                 return SLVERR
         self.pic_size = data & 0x3FFF3FFF
         return OKAY
@@ -529,8 +539,7 @@ class RegisterFile:
         return OKAY
 
     def write_slice_qp(self, address, data):
-        top = 75 if self.pic_cfg & 2 else 63
-        if data & 0x7F > top:
+        if data & 0x7F > 75:
             return SLVERR
         self.slice_qp = data & 0x7F
         return OKAY

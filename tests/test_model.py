@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.qrm_model import (  # noqa: E402
-    COMP_CB, COMP_Y, DECERR, OKAY, REG_PIC_SIZE, REG_TGT_DC, REG_TGT_WEIGHT, SLVERR,
+    COMP_CB, COMP_Y, DECERR, OKAY, REG_CTRL, REG_PIC_SIZE, REG_TGT_DC, REG_TGT_WEIGHT, SLVERR,
     Beat, Matrix, Model, PictureConfig, QpWord, RegisterFile,
     class8, config_writes, delta_qp, dequantize, group_mean, hadamard, read_hex, reciprocal,
     requantize, run_case, run_picture,
@@ -123,8 +123,12 @@ def test_register_refusals():
     registers = RegisterFile()
     assert registers.write(REG_TGT_WEIGHT, 0x10101007) == SLVERR
     assert registers.write(REG_TGT_DC, 7) == SLVERR
-    assert registers.write(REG_PIC_SIZE, (40 << 16) | 72) == SLVERR
+    assert registers.write(REG_PIC_SIZE, (40 << 16) | 76) == SLVERR
+    assert registers.write(REG_PIC_SIZE, (40 << 16) | 72) == OKAY
+    assert registers.write(REG_CTRL, 1) == SLVERR
     assert registers.write(REG_PIC_SIZE, (48 << 16) | 80) == OKAY
+    assert registers.write(REG_CTRL, 1) == OKAY
+    assert registers.write(REG_PIC_SIZE, (48 << 16) | 80) == SLVERR
     assert registers.write(0x3000, 0) == DECERR
     assert registers.write(REG_PIC_SIZE, 0, strobe=0x7) == SLVERR
     assert registers.read(REG_TGT_WEIGHT)[1] == SLVERR
