@@ -1,0 +1,428 @@
+// ============================================================
+// qrm_predictor.sv
+// QP predictor and delta QP of each effective group
+// ============================================================
+
+module qrm_predictor
+  import qrm_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+  input  picture_config_t cfg,
+  input  logic            start,
+
+  // group records
+  input  logic            group_done_valid,
+  input  logic [3:0]      group_done_index,
+  input  logic [15:0]     group_done_coded,
+  input  logic [31:0]     group_done_cu_size,
+  input  logic [5:0]      record_qp,
+  input  logic [7:0]      record_region_x,
+  input  logic [7:0]      record_region_y,
+  input  logic            record_picture_last,
+  output logic            predictor_room,
+  output logic            active,
+
+  // delta QP stream out
+  output logic            dqp_valid,
+  input  logic            dqp_ready,
+  output logic [6:0]      dqp_data,
+  output logic [6:0]      dqp_qp,
+  output logic            dqp_coded,
+
+  output logic            finished
+);
+
+  typedef struct packed {
+    logic [5:0] qp;
+    logic       coded;
+    logic [3:0] cu_start;
+    logic [1:0] cu_size;
+    logic [3:0] index;
+    logic [7:0] region_x;
+    logic [7:0] region_y;
+    logic       picture_last;
+  } group_record_t;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    PREDICT,
+    EMIT
+  } predictor_state_t;
+
+  predictor_state_t state;
+
+  // ------------------------------------------------------------
+  // Coding units of an arriving group
+  // ------------------------------------------------------------
+
+  logic [15:0] coded;
+  logic [3:0]  first_block;
+  logic [1:0]  first_cu_size;
+  logic [3:0]  first_cu_start;
+
+  always_comb begin
+    case (cfg.group_size)
+      2'd0:    coded = {15'd0, group_done_coded[0]};
+      2'd1:    coded = {12'd0, group_done_coded[3:0]};
+      default: coded = group_done_coded;
+    endcase
+  end
+
+  always_comb begin
+    first_block = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (coded[i]) begin
+        first_block = 4'(i);
+      end
+    end
+  end
+
+  assign first_cu_size = group_done_cu_size[2 * first_block +: 2];
+
+  // CUs in z-order before the first coded CU keep the predicted QP
+  always_comb begin
+    case (first_cu_size)
+      2'd0:    first_cu_start = first_block;
+      2'd1:    first_cu_start = {first_block[3:2], 2'd0};
+      default: first_cu_start = 4'd0;
+    endcase
+  end
+
+  // ------------------------------------------------------------
+  // Record queue
+  // ------------------------------------------------------------
+
+  group_record_t records [4];
+  group_record_t work;
+  logic [1:0]    write_pointer;
+  logic [1:0]    read_pointer;
+  logic [2:0]    record_count;
+  logic          record_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      record_count  <= '0;
+    end else begin
+      if (group_done_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (record_pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      record_count <= record_count + {2'd0, group_done_valid} - {2'd0, record_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_done_valid) begin
+      records[write_pointer] <= {
+        record_qp,
+        |coded,
+        first_cu_start,
+        group_done_cu_size[1:0],
+        group_done_index,
+        record_region_x,
+        record_region_y,
+        record_picture_last
+      };
+    end
+  end
+
+  // the head record stays in the queue until its group is finished
+  assign work = records[read_pointer];
+
+  assign predictor_room = record_count <= 3'd2;
+  assign active         = (record_count != 3'd0) | (state != IDLE) | dqp_valid;
+
+  // ------------------------------------------------------------
+  // Group position in the CTB
+  // ------------------------------------------------------------
+
+  logic [1:0] group_column;
+  logic [1:0] group_row;
+  logic [2:0] block_column;
+  logic [2:0] block_row;
+  logic [2:0] left_column;
+  logic [2:0] above_row;
+  logic [5:0] block_entry;
+  logic [5:0] left_entry;
+  logic [5:0] above_entry;
+
+  always_comb begin
+    case (cfg.group_size)
+      2'd0: begin
+        group_column = {work.index[2], work.index[0]};
+        group_row    = {work.index[3], work.index[1]};
+      end
+      2'd1: begin
+        group_column = {work.index[0], 1'b0};
+        group_row    = {work.index[1], 1'b0};
+      end
+      default: begin
+        group_column = 2'd0;
+        group_row    = 2'd0;
+      end
+    endcase
+  end
+
+  // 8 x 8 blocks of the CTB, z-order entries of the decoder QP map
+  assign block_column = {cfg.ctb64 & work.region_x[0], group_column};
+  assign block_row    = {cfg.ctb64 & work.region_y[0], group_row};
+  assign left_column  = block_column - 3'd1;
+  assign above_row    = block_row - 3'd1;
+
+  assign block_entry = {block_row[2], block_column[2], block_row[1], block_column[1], block_row[0], block_column[0]};
+  assign left_entry  = {block_row[2], left_column[2], block_row[1], left_column[1], block_row[0], left_column[0]};
+  assign above_entry = {above_row[2], block_column[2], above_row[1], block_column[1], above_row[0], block_column[0]};
+
+  // ------------------------------------------------------------
+  // Neighbours
+  // ------------------------------------------------------------
+
+  logic [6:0] decoder_qps [64];
+  logic [6:0] previous_qp;
+  logic       row_start;
+  logic [6:0] previous_used;
+  logic [6:0] left_qp;
+  logic [6:0] above_qp;
+
+  assign row_start     = (work.region_x == 8'd0) & (group_column == 2'd0) & (block_row == 3'd0);
+  assign previous_used = (row_start & ((work.region_y == 8'd0) | cfg.row_reset)) ? cfg.slice_qp : previous_qp;
+  assign left_qp       = (block_column == 3'd0) ? previous_used : decoder_qps[left_entry];
+  assign above_qp      = (block_row == 3'd0) ? previous_used : decoder_qps[above_entry];
+
+  // ------------------------------------------------------------
+  // Effective group
+  // ------------------------------------------------------------
+
+  logic       large_cu;
+  logic [2:0] cu_mask;
+  logic [2:0] group_mask;
+  logic       cu_first_group;
+  logic       cu_last_group;
+  logic [1:0] square_size;
+  logic [5:0] square_base;
+
+  // a CU larger than the group opens its effective group at its first
+  // group and closes it at its last, possibly several regions later
+  assign large_cu = work.cu_size > cfg.group_size;
+
+  always_comb begin
+    case (cfg.group_size)
+      2'd0:    group_mask = 3'b000;
+      2'd1:    group_mask = 3'b001;
+      default: group_mask = 3'b011;
+    endcase
+    case (work.cu_size)
+      2'd0:    cu_mask = 3'b000;
+      2'd1:    cu_mask = 3'b001;
+      2'd2:    cu_mask = 3'b011;
+      default: cu_mask = 3'b111;
+    endcase
+  end
+
+  assign cu_first_group = ((block_column & cu_mask) == 3'd0) & ((block_row & cu_mask) == 3'd0);
+  assign cu_last_group  = (((block_column | group_mask) & cu_mask) == cu_mask) &
+                          (((block_row | group_mask) & cu_mask) == cu_mask);
+
+  // a 64 x 64 CU fills its CTB, so no later group reads beyond one 32 x 32 square of it
+  always_comb begin
+    if (large_cu) begin
+      square_size = (work.cu_size == 2'd3) ? 2'd2 : work.cu_size;
+    end else begin
+      square_size = cfg.group_size;
+    end
+    case (square_size)
+      2'd0:    square_base = block_entry;
+      2'd1:    square_base = {block_entry[5:2], 2'd0};
+      default: square_base = {block_entry[5:4], 4'd0};
+    endcase
+  end
+
+  // ------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------
+
+  logic [6:0] left_held;
+  logic [6:0] above_held;
+  logic [5:0] effective_qp;
+  logic [6:0] effective_pred;
+  logic       effective_coded;
+  logic [3:0] effective_start;
+
+  logic [7:0] sum;
+  logic [6:0] predicted;
+  logic       output_free;
+  logic       continued;
+  logic       opened;
+  logic       emit;
+
+  assign sum         = {1'b0, left_held} + {1'b0, above_held} + 8'd1;
+  assign predicted   = sum[7:1];
+  assign output_free = ~dqp_valid | dqp_ready;
+  assign continued   = (state == READ) & large_cu & ~cu_first_group;
+  assign opened      = (state == PREDICT) & large_cu & ~cu_last_group;
+  assign emit        = (state == EMIT) & output_free;
+  assign record_pop  = (continued & ~cu_last_group) | opened | emit;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (record_count != 3'd0) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (continued & ~cu_last_group) begin
+            state <= IDLE;
+          end else if (continued) begin
+            state <= EMIT;
+          end else begin
+            state <= PREDICT;
+          end
+        end
+        PREDICT: begin
+          if (opened) begin
+            state <= IDLE;
+          end else begin
+            state <= EMIT;
+          end
+        end
+        default: begin
+          if (output_free) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      left_held  <= left_qp;
+      above_held <= above_qp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (continued) begin
+      effective_coded <= effective_coded | work.coded;
+    end else if (state == PREDICT) begin
+      effective_qp    <= work.qp;
+      effective_pred  <= predicted;
+      effective_coded <= work.coded;
+      effective_start <= large_cu ? 4'd0 : work.cu_start;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Delta QP
+  // ------------------------------------------------------------
+
+  logic signed [7:0] difference;
+  logic signed [7:0] delta;
+  logic        [6:0] decoder_qp;
+
+  assign difference = signed'({2'd0, effective_qp}) - signed'({1'b0, effective_pred});
+
+  always_comb begin
+    delta = difference;
+    if (cfg.tgt_vvc) begin
+      if (difference < -8'sd38) begin
+        delta = difference + 8'sd76;
+      end else if (difference > 8'sd37) begin
+        delta = difference - 8'sd76;
+      end
+    end else begin
+      if (difference < -8'sd32) begin
+        delta = difference + 8'sd64;
+      end else if (difference > 8'sd31) begin
+        delta = difference - 8'sd64;
+      end
+    end
+  end
+
+  assign decoder_qp = effective_coded ? {1'b0, effective_qp} : effective_pred;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      previous_qp <= '0;
+    end else if (emit) begin
+      previous_qp <= decoder_qp;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Decoder QP map
+  // ------------------------------------------------------------
+
+  logic [5:0] entry_mask;
+
+  always_comb begin
+    case (square_size)
+      2'd0:    entry_mask = 6'b111111;
+      2'd1:    entry_mask = 6'b111100;
+      default: entry_mask = 6'b110000;
+    endcase
+  end
+
+  for (genvar e = 0; e < 64; e++) begin : g_entry
+
+    logic       in_square;
+    logic [3:0] local_index;
+
+    assign in_square   = ((6'(e) ^ square_base) & entry_mask) == 6'd0;
+    assign local_index = 4'(e) & ~entry_mask[3:0];
+
+    always_ff @(posedge clk) begin
+      if (emit & in_square) begin
+        if (effective_coded & (local_index >= effective_start)) begin
+          decoder_qps[e] <= {1'b0, effective_qp};
+        end else begin
+          decoder_qps[e] <= effective_pred;
+        end
+      end
+    end
+
+  end
+
+  // ------------------------------------------------------------
+  // Output register
+  // ------------------------------------------------------------
+
+  logic dqp_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dqp_valid <= 1'b0;
+      dqp_data  <= '0;
+      dqp_qp    <= '0;
+      dqp_coded <= 1'b0;
+      dqp_last  <= 1'b0;
+    end else if (emit) begin
+      dqp_valid <= 1'b1;
+      dqp_data  <= delta[6:0];
+      dqp_qp    <= {1'b0, effective_qp};
+      dqp_coded <= effective_coded;
+      dqp_last  <= work.picture_last;
+    end else if (dqp_ready) begin
+      dqp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      finished <= 1'b0;
+    end else if (dqp_valid & dqp_ready & dqp_last) begin
+      finished <= 1'b1;
+    end
+  end
+
+endmodule
