@@ -1,0 +1,51 @@
+// ============================================================
+// qrm_prefix_adder.sv
+// Kogge-Stone parallel-prefix adder, modulo 2^WIDTH
+// ============================================================
+
+module qrm_prefix_adder #(
+  parameter int WIDTH = 32
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  output logic [WIDTH-1:0] sum
+);
+
+  function automatic int prefix_levels();
+    int levels;
+    levels = 0;
+    while ((1 << levels) < WIDTH - 1) begin
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = prefix_levels();
+
+  // Carries are only needed into bits 1 to WIDTH-1, so the prefix network
+  // spans bits 0 to WIDTH-2.
+  logic [WIDTH-1:0] propagate;
+  logic [WIDTH-2:0] generate_bits [LEVELS+1];
+  logic [WIDTH-2:0] propagate_bits [LEVELS+1];
+
+  assign propagate         = a ^ b;
+  assign generate_bits[0]  = a[WIDTH-2:0] & b[WIDTH-2:0];
+  assign propagate_bits[0] = propagate[WIDTH-2:0];
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int SPAN = 1 << l;
+
+    for (genvar i = 0; i < WIDTH - 1; i++) begin : g_bit
+      if (i >= SPAN) begin : g_merge
+        assign generate_bits[l+1][i]  = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][i-SPAN]);
+        assign propagate_bits[l+1][i] = propagate_bits[l][i] & propagate_bits[l][i-SPAN];
+      end else begin : g_keep
+        assign generate_bits[l+1][i]  = generate_bits[l][i];
+        assign propagate_bits[l+1][i] = propagate_bits[l][i];
+      end
+    end
+  end
+
+  assign sum = propagate ^ {generate_bits[LEVELS], 1'b0};
+
+endmodule
