@@ -213,8 +213,8 @@ target weights     8 to 255
 
 Rules that join two registers are checked when START is written, so
 that the registers can be written in any order. START is refused with
-SLVERR, and the block stays idle, when the source is AVC and W or H is
-not a multiple of 16, or when the target is HEVC and the slice QP'Y is
+SLVERR, and the block stays idle, when W or H has not been written
+since reset, when the source is AVC and W or H is not a multiple of 16, or when the target is HEVC and the slice QP'Y is
 above 63.
 
 A 4x4 slot uses rows 0 to 3 and columns 0 to 3. A source-weight SRAM word

@@ -497,6 +497,8 @@ class RegisterFile:
     def start_allowed(self):
         width = self.pic_size & 0x3FFF
         height = (self.pic_size >> 16) & 0x3FFF
+        if width == 0 or height == 0:
+            return False
         if not self.pic_cfg & 1 and (width % 16 or height % 16):
             return False
         if not self.pic_cfg & 2 and self.slice_qp > 63:

@@ -75,8 +75,8 @@ module qrm_config
   // Field rules
   // ------------------------------------------------------------
 
-  function automatic logic size_ok(input logic [13:0] size, input logic avc_source);
-    return (size[2:0] == 3'd0) & (size != 14'd0) & (size <= 14'd8192) & ~(avc_source & size[3]);
+  function automatic logic size_ok(input logic [13:0] size);
+    return (size[2:0] == 3'd0) & (size != 14'd0) & (size <= 14'd8192);
   endfunction
 
   function automatic logic offset_ok(input logic [4:0] offset);
@@ -230,19 +230,23 @@ module qrm_config
 
   assign table_entries = {data[30:24], data[22:16], data[14:8], data[6:0]};
 
-  // cross-register rules are checked from both sides, so the accepted state is always legal
+  // rules that join two registers wait for START, so software may write them in any order
   always_comb begin
     fields_ok = 1'b1;
+    if (hit_ctrl & data[0]) begin
+      fields_ok = (width != 14'd0)
+                & (height != 14'd0)
+                & (src_hevc | ~(width[3] | height[3]))
+                & (tgt_vvc | (slice_qp <= 7'd63));
+    end
     if (hit_picture_size) begin
-      fields_ok = size_ok(data[13:0], ~src_hevc) & size_ok(data[29:16], ~src_hevc);
+      fields_ok = size_ok(data[13:0]) & size_ok(data[29:16]);
     end
     if (hit_picture_cfg) begin
-      fields_ok = (data[3:2] != 2'd3)
-                & (data[0] | ~(width[3] | height[3]))
-                & (data[1] | (slice_qp <= 7'd63));
+      fields_ok = data[3:2] != 2'd3;
     end
     if (hit_slice_qp) begin
-      fields_ok = data[6:0] <= (tgt_vvc ? 7'd75 : 7'd63);
+      fields_ok = data[6:0] <= 7'd75;
     end
     if (hit_chroma_offset) begin
       fields_ok = offset_ok(data[4:0]) & offset_ok(data[12:8]) & offset_ok(data[20:16]);
