@@ -281,16 +281,18 @@ together through its clock gates while the output buffer is full, so L
 is the same for every coefficient. L is 6, at most 13 by the
 specification. The stages are listed below.
 
-=====  ===========================================================
+=====  ==============================================================
 Stage  Work
-=====  ===========================================================
-1      Source factor w * k, target factor R * Q
-2      Multiply 1: partial products and carry-save tree
-3      Multiply 1: carry-propagate add, shift, rounding, clip
-4      Multiply 2: partial products and carry-save tree
-5      Multiply 2: carry-propagate add and deadzone offset
-6      Target shift, clip and sign into the output register
-=====  ===========================================================
+=====  ==============================================================
+1      c times w, source and target scale lookups, QP quotient and
+       remainder by 6
+2      Times k with rounding; R times Q partial products and tree
+3      Shift and clip to d; R times Q carry-propagate add
+4      Recode d; multiply 2 partial products and two partial trees
+5      Deadzone offset, last compression, rows shifted right by S with
+       the carry out of the dropped bits
+6      19-bit add, sign, clip, into the output register
+=====  ==============================================================
 
 The multipliers use radix-4 recoded partial products, a carry-save tree
 and a parallel-prefix adder (Tisserand, Algorithms and Number Systems for

@@ -198,7 +198,7 @@ module qrm_lane (
   assign source_rounding = (source_shift < 5'd10) & ~(avc_dc & chroma);
   assign rounding_bit    = source_rounding ? (10'd512 >> source_shift) : 10'd0;
 
-  // target shift S - 29 = 3 + qt / 6 - lg N + 2
+  // target shift S - 29, which is 3 + qt / 6 - tb_size
   assign target_shift = 4'd3 + target_quotient - {2'b00, tb_size};
 
   // c * w
@@ -292,7 +292,7 @@ module qrm_lane (
   end
 
   // ==========================================================
-  // Stage 2: c * w * k with rounding, target factor R * Q
+  // Stage 2: c * w * k with rounding, R * Q rows and tree
   // ==========================================================
 
   logic [5:0][30:0] scaled_rows;
@@ -329,7 +329,6 @@ module qrm_lane (
   logic [8:0][30:0] target_rows;
   logic [30:0]      target_sum;
   logic [30:0]      target_carry;
-  logic [30:0]      target_factor;
 
   qrm_partial_products #(
     .MULTIPLICAND_WIDTH (17),
@@ -349,28 +348,24 @@ module qrm_lane (
     .carry (target_carry)
   );
 
-  qrm_prefix_adder #(.WIDTH(31)) u_target_adder (
-    .a   (target_sum),
-    .b   (target_carry),
-    .sum (target_factor)
-  );
-
   logic [30:0] scaled_2;
   logic [4:0]  source_shift_2;
-  logic [30:0] target_factor_2;
+  logic [30:0] target_sum_2;
+  logic [30:0] target_carry_2;
   logic [3:0]  target_shift_2;
   logic        intra_2;
 
   always_ff @(posedge lane_clk) begin
-    scaled_2        <= scaled;
-    source_shift_2  <= source_shift_1;
-    target_factor_2 <= target_factor;
-    target_shift_2  <= target_shift_1;
-    intra_2         <= intra_1;
+    scaled_2       <= scaled;
+    source_shift_2 <= source_shift_1;
+    target_sum_2   <= target_sum;
+    target_carry_2 <= target_carry;
+    target_shift_2 <= target_shift_1;
+    intra_2        <= intra_1;
   end
 
   // ==========================================================
-  // Stage 3: shift and clip to d, recode d
+  // Stage 3: shift and clip to d, R * Q add
   // ==========================================================
 
   logic [15:0] shifted;
@@ -386,62 +381,41 @@ module qrm_lane (
   assign dequant_overflow = |((scaled_2 ^ {31{scaled_2[30]}}) & overflow_mask);
   assign dequant          = dequant_overflow ? {scaled_2[30], {15{~scaled_2[30]}}} : shifted;
 
-  logic [7:0] dequant_negative;
-  logic [7:0] dequant_one;
-  logic [7:0] dequant_two;
+  logic [30:0] target_factor;
 
-  qrm_booth_recoder #(.WIDTH(16)) u_dequant_recoder (
-    .value    (dequant),
-    .negative (dequant_negative),
-    .one      (dequant_one),
-    .two      (dequant_two)
+  qrm_prefix_adder #(.WIDTH(31)) u_target_adder (
+    .a   (target_sum_2),
+    .b   (target_carry_2),
+    .sum (target_factor)
   );
 
-  logic [7:0]  dequant_negative_3;
-  logic [7:0]  dequant_one_3;
-  logic [7:0]  dequant_two_3;
+  logic [15:0] dequant_3;
   logic [30:0] target_factor_3;
   logic [3:0]  target_shift_3;
   logic        intra_3;
 
   always_ff @(posedge lane_clk) begin
-    dequant_negative_3 <= dequant_negative;
-    dequant_one_3      <= dequant_one;
-    dequant_two_3      <= dequant_two;
-    target_factor_3    <= target_factor_2;
-    target_shift_3     <= target_shift_2;
-    intra_3            <= intra_2;
+    dequant_3       <= dequant;
+    target_factor_3 <= target_factor;
+    target_shift_3  <= target_shift_2;
+    intra_3         <= intra_2;
   end
 
   // ==========================================================
-  // Stage 4: multiply 2 rows and tree, deadzone offset
+  // Stage 4: recode d, multiply 2 rows and two part trees
   // ==========================================================
 
-  // For d < 0 the level is -floor((|d| T + o 2^(S-9)) / 2^S), which equals
-  // floor((d T + (511 - o) 2^(S-9) + 2^(S-9) - 1) / 2^S). The offset row
-  // carries either constant, so no negation follows the multiply. The sign
-  // of d is the negative flag of its top digit.
-  logic        dequant_sign;
-  logic [8:0]  offset_base;
-  logic [5:0]  offset_exponent;
-  logic [47:0] offset_row;
-  logic [9:0][47:0] product_rows;
-  logic [47:0] product_sum;
-  logic [47:0] product_carry;
+  logic [7:0]       dequant_negative;
+  logic [7:0]       dequant_one;
+  logic [7:0]       dequant_two;
+  logic [8:0][47:0] product_rows;
 
-  assign dequant_sign = dequant_negative_3[7];
-
-  always_comb begin
-    if (dequant_sign) begin
-      offset_base = intra_3 ? 9'd340 : 9'd426;
-    end else begin
-      offset_base = intra_3 ? 9'd171 : 9'd85;
-    end
-  end
-
-  assign offset_exponent = 6'd20 + {2'b00, target_shift_3};
-  assign offset_row      = ({39'd0, offset_base} << offset_exponent)
-                         | ({48{dequant_sign}} & ~(48'hffff_ffff_ffff << offset_exponent));
+  qrm_booth_recoder #(.WIDTH(16)) u_dequant_recoder (
+    .value    (dequant_3),
+    .negative (dequant_negative),
+    .one      (dequant_one),
+    .two      (dequant_two)
+  );
 
   qrm_partial_products #(
     .MULTIPLICAND_WIDTH (32),
@@ -449,47 +423,92 @@ module qrm_lane (
     .PRODUCT_WIDTH      (48)
   ) u_product_rows (
     .multiplicand ({1'b0, target_factor_3}),
-    .negative     (dequant_negative_3),
-    .one          (dequant_one_3),
-    .two          (dequant_two_3),
-    .rows         (product_rows[8:0])
+    .negative     (dequant_negative),
+    .one          (dequant_one),
+    .two          (dequant_two),
+    .rows         (product_rows)
   );
 
-  assign product_rows[9] = offset_row;
+  // two halves of the tree, finished in the next stage
+  logic [1:0][47:0] lower_pair;
+  logic [1:0][47:0] upper_pair;
 
-  qrm_csa_tree #(.ROWS(10), .WIDTH(48)) u_product_tree (
-    .rows  (product_rows),
+  qrm_csa_tree #(.ROWS(5), .WIDTH(48)) u_lower_tree (
+    .rows  (product_rows[4:0]),
+    .sum   (lower_pair[0]),
+    .carry (lower_pair[1])
+  );
+
+  qrm_csa_tree #(.ROWS(4), .WIDTH(48)) u_upper_tree (
+    .rows  (product_rows[8:5]),
+    .sum   (upper_pair[0]),
+    .carry (upper_pair[1])
+  );
+
+  logic [3:0][47:0] product_rows_4;
+  logic             dequant_sign_4;
+  logic [3:0]       target_shift_4;
+  logic             intra_4;
+
+  always_ff @(posedge lane_clk) begin
+    product_rows_4 <= {upper_pair, lower_pair};
+    dequant_sign_4 <= dequant_3[15];
+    target_shift_4 <= target_shift_3;
+    intra_4        <= intra_3;
+  end
+
+  // ==========================================================
+  // Stage 5: deadzone offset, last compression, target shift
+  // ==========================================================
+
+  // For d < 0 the level is -floor((|d| T + o 2^(S-9)) / 2^S), which equals
+  // floor((d T + (511 - o) 2^(S-9) + 2^(S-9) - 1) / 2^S). The offset row
+  // carries either constant, so no negation follows the multiply.
+  logic [8:0]  offset_base;
+  logic [5:0]  offset_exponent;
+  logic [47:0] offset_row;
+
+  always_comb begin
+    if (dequant_sign_4) begin
+      offset_base = intra_4 ? 9'd340 : 9'd426;
+    end else begin
+      offset_base = intra_4 ? 9'd171 : 9'd85;
+    end
+  end
+
+  assign offset_exponent = 6'd20 + {2'b00, target_shift_4};
+  assign offset_row      = ({39'd0, offset_base} << offset_exponent)
+                         | ({48{dequant_sign_4}} & ~(48'hffff_ffff_ffff << offset_exponent));
+
+  logic [47:0] product_sum;
+  logic [47:0] product_carry;
+
+  qrm_csa_tree #(.ROWS(5), .WIDTH(48)) u_final_tree (
+    .rows  ({offset_row, product_rows_4}),
     .sum   (product_sum),
     .carry (product_carry)
   );
 
-  logic [47:0] product_sum_4;
-  logic [47:0] product_carry_4;
-  logic [3:0]  target_shift_4;
-
-  always_ff @(posedge lane_clk) begin
-    product_sum_4   <= product_sum;
-    product_carry_4 <= product_carry;
-    target_shift_4  <= target_shift_3;
-  end
-
-  // ==========================================================
-  // Stage 5: carry out of the low 29 product bits
-  // ==========================================================
-
-  // Every level uses product bits 47:29 only, so the low bits are reduced
-  // to their carry here and the high bits are added in the last stage.
-  logic [29:0] low_sum;
-  logic [28:0] low_sum_unused;
+  // The level is floor(z / 2^S). Both rows of z are shifted right by S
+  // here, and the carry out of the bits dropped comes along, so that the
+  // sum of the three stays exact. The carry into bit p of the low sum is
+  // its sum bit p xor both operand bits.
+  logic [44:0] low_total;
+  logic [44:0] carries;
   logic        low_carry;
+  logic [18:0] high_sum;
+  logic [18:0] high_carry;
 
-  qrm_prefix_adder #(.WIDTH(30)) u_low_adder (
-    .a   ({1'b0, product_sum_4[28:0]}),
-    .b   ({1'b0, product_carry_4[28:0]}),
-    .sum (low_sum)
+  qrm_prefix_adder #(.WIDTH(45)) u_low_adder (
+    .a   ({1'b0, product_sum[43:0]}),
+    .b   ({1'b0, product_carry[43:0]}),
+    .sum (low_total)
   );
 
-  assign {low_carry, low_sum_unused} = low_sum;
+  assign carries    = low_total ^ {1'b0, product_sum[43:0]} ^ {1'b0, product_carry[43:0]};
+  assign low_carry  = carries[6'd29 + {2'b00, target_shift_4}];
+  assign high_sum   = 19'(product_sum >> (6'd29 + {2'b00, target_shift_4}));
+  assign high_carry = 19'(product_carry >> (6'd29 + {2'b00, target_shift_4}));
 
   logic [18:0] high_sum_5;
   logic [18:0] high_carry_5;
@@ -497,14 +516,14 @@ module qrm_lane (
   logic [3:0]  target_shift_5;
 
   always_ff @(posedge lane_clk) begin
-    high_sum_5     <= product_sum_4[47:29];
-    high_carry_5   <= product_carry_4[47:29];
+    high_sum_5     <= high_sum;
+    high_carry_5   <= high_carry;
     low_carry_5    <= low_carry;
     target_shift_5 <= target_shift_4;
   end
 
   // ==========================================================
-  // Stage 6: high add, target shift and clip into the output register
+  // Stage 6: high add and clip into the output register
   // ==========================================================
 
   // The low carry enters as bit 0 of both operands, and bit 0 of the sum
@@ -521,14 +540,16 @@ module qrm_lane (
 
   assign {product_high, high_total_unused} = high_total;
 
-  // Only S = 29 to 31 can leave a level beyond 16 bits.
-  logic [15:0] level_shifted;
+  // Only bits 18 - (S - 29) down to 0 of the sum are valid. Shifting left
+  // and back by S - 29 extends the sign from there. Only S = 29 to 31 can
+  // leave a level beyond 16 bits.
+  logic [18:0] level_extended;
   logic        level_overflow;
   logic [15:0] level;
 
-  assign level_shifted  = 16'(signed'(product_high) >>> target_shift_5);
-  assign level_overflow = |((product_high[18:15] ^ {4{product_high[18]}}) & (4'hf << target_shift_5));
-  assign level          = level_overflow ? {product_high[18], {15{~product_high[18]}}} : level_shifted;
+  assign level_extended = signed'(product_high << target_shift_5) >>> target_shift_5;
+  assign level_overflow = |(level_extended[18:15] ^ {4{level_extended[18]}});
+  assign level          = level_overflow ? {level_extended[18], {15{~level_extended[18]}}} : level_extended[15:0];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin

@@ -1,6 +1,6 @@
 // ============================================================
 // qrm_prefix_adder.sv
-// Kogge-Stone parallel-prefix adder, modulo 2^WIDTH
+// Sklansky parallel-prefix adder, modulo 2^WIDTH
 // ============================================================
 
 module qrm_prefix_adder #(
@@ -32,13 +32,15 @@ module qrm_prefix_adder #(
   assign generate_bits[0]  = a[WIDTH-2:0] & b[WIDTH-2:0];
   assign propagate_bits[0] = propagate[WIDTH-2:0];
 
+  // At level l every bit in the upper half of a block of 2^(l+1) bits
+  // takes the group of the lower half's top bit.
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int SPAN = 1 << l;
-
     for (genvar i = 0; i < WIDTH - 1; i++) begin : g_bit
-      if (i >= SPAN) begin : g_merge
-        assign generate_bits[l+1][i]  = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][i-SPAN]);
-        assign propagate_bits[l+1][i] = propagate_bits[l][i] & propagate_bits[l][i-SPAN];
+      localparam int LOWER_TOP = ((i >> (l + 1)) << (l + 1)) + (1 << l) - 1;
+
+      if (((i >> l) & 1) == 1) begin : g_merge
+        assign generate_bits[l+1][i]  = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][LOWER_TOP]);
+        assign propagate_bits[l+1][i] = propagate_bits[l][i] & propagate_bits[l][LOWER_TOP];
       end else begin : g_keep
         assign generate_bits[l+1][i]  = generate_bits[l][i];
         assign propagate_bits[l+1][i] = propagate_bits[l][i];
