@@ -72,14 +72,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases +set=pairs",
-      "+test=cases +set=edges",
-      "+test=cases +set=extremes",
-      "+test=cases +set=groups",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=cases +set=pairs +seed=1",
+      "+test=cases +set=edges +seed=2",
+      "+test=cases +set=extremes +seed=3",
+      "+test=cases +set=groups +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
       "+test=reset_sweep",
-      "+test=config",
+      "+test=config +seed=7",
       "+test=fields"
     ]
   },

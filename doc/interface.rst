@@ -196,6 +196,12 @@ Offset     Name             Acc.  Fields
 0x2600     TGT_DC           WO    As SRC_DC
 =========  ===============  ====  ==========================================
 
+After a core reset every read-write register and table entry reads 0,
+and STATUS reads 0. A write to ID or STATUS is refused with SLVERR, a
+read of CTRL returns 0, and CTRL written with bit 0 clear does nothing.
+Address bits 1:0, bit 7 of each table byte and bits 31:8 of a DC word
+are ignored, and unused bits read 0.
+
 The field rules are listed below. A write that breaks one is refused
 with SLVERR and changes nothing.
 

@@ -1121,30 +1121,17 @@ module rivoli_qrm_tb;
 
   // A write aborted by s_axi_aresetn is written again. The record with
   // index corrupt, if any, is written with other legal weights.
-  //
-  // The size and slice QP rules depend on PIC_CFG, which a case writes
-  // first. Two writes of values that are legal under any PIC_CFG come
-  // ahead of the case, so the previous picture's size or slice QP cannot
-  // get the new PIC_CFG refused.
   task automatic write_case_config(input int corrupt = 0);
     axi_result_t result;
     logic [15:0] address;
     logic [31:0] data;
     int          i;
 
-    i = -1;
+    i = 1;
     while (i <= config_total) begin
-      if (i == -1) begin
-        address = REG_PIC_SIZE;
-        data    = 32'h0010_0010;
-      end else if (i == 0) begin
-        address = REG_SLICE_QP;
-        data    = 32'h0;
-      end else begin
-        address = config_mem[i][47:32];
-        data    = config_mem[i][31:0];
-      end
-      if (i == corrupt && i > 0)
+      address = config_mem[i][47:32];
+      data    = config_mem[i][31:0];
+      if (i == corrupt)
         data = other_weights(data);
       axi_write(address, data, 4'hF, result);
       if (result.response == RESP_ABORTED)
@@ -1429,6 +1416,7 @@ module rivoli_qrm_tb;
     name_list_t names;
     string      first;
     string      second;
+    string      label;
 
     names  = run_cases("small");
     first  = names[0];
@@ -1460,7 +1448,8 @@ module rivoli_qrm_tb;
 
     // minimum-length pulses at random points of random traffic
     for (int trial = 0; trial < 3; trial++) begin
-      group_begin($sformatf("rst_n at random, trial %0d", trial));
+      label = (trial == 2) ? "both resets" : "rst_n only";
+      group_begin($sformatf("%s at random, trial %0d", label, trial));
       random_traffic();
       prepare_picture(trial % 2 == 0 ? first : second);
       launch_picture();
@@ -1878,29 +1867,40 @@ module rivoli_qrm_tb;
       fail($sformatf("STATUS reads %h when idle", data));
     group_end();
 
+    // rules that join two registers are checked at START
+    group_begin("START rules");
+    write_expect(REG_CTRL, 32'h1, RESP_SLVERR, "START before PIC_SIZE");
+    write_expect(REG_PIC_CFG, 32'h08, RESP_OKAY, "AVC source, 32x32 groups");
+    write_expect(REG_PIC_SIZE, 32'h0010_0018, RESP_OKAY, "AVC width 24");
+    write_expect(REG_CTRL, 32'h1, RESP_SLVERR, "START with AVC width 24");
+    write_expect(REG_PIC_SIZE, 32'h0018_0010, RESP_OKAY, "AVC height 24");
+    write_expect(REG_CTRL, 32'h1, RESP_SLVERR, "START with AVC height 24");
+    write_expect(REG_PIC_CFG, 32'h01, RESP_OKAY, "HEVC source and target");
+    write_expect(REG_SLICE_QP, 32'd64, RESP_OKAY, "slice QP 64");
+    write_expect(REG_CTRL, 32'h1, RESP_SLVERR, "START with HEVC target and slice QP 64");
+    write_expect(REG_SLICE_QP, 32'd75, RESP_OKAY, "slice QP 75");
+    write_expect(REG_CTRL, 32'h1, RESP_SLVERR, "START with HEVC target and slice QP 75");
+    read_status(data);
+    if (data != 0)
+      fail($sformatf("STATUS reads %h after refused STARTs", data));
+    group_end();
+
     group_begin("picture size");
-    write_expect(REG_PIC_CFG, 32'h01, RESP_OKAY, "HEVC source");
     expect_each(REG_PIC_SIZE, '{32'h0008_0008, 32'h0438_0780, 32'h0018_0028, 32'h2000_2000}, RESP_OKAY, "legal size");
     expect_each(REG_PIC_SIZE, '{32'h0008_0000, 32'h0000_0008, 32'h0008_000C, 32'h000C_0008, 32'h0008_2008,
                                 32'h2008_0008, 32'h0008_3FF8, 32'h0008_0004}, RESP_SLVERR, "illegal size");
-    write_expect(REG_PIC_CFG, 32'h08, RESP_OKAY, "AVC source, 32x32 groups");
-    expect_each(REG_PIC_SIZE, '{32'h0010_0018, 32'h0018_0010, 32'h0008_0010}, RESP_SLVERR, "AVC size");
-    write_expect(REG_PIC_SIZE, 32'h0030_0020, RESP_OKAY, "AVC size");
     check_readback(REG_PIC_SIZE, "picture size");
     group_end();
 
     group_begin("picture configuration");
     expect_each(REG_PIC_CFG, '{32'h0C, 32'h0D, 32'h3F}, RESP_SLVERR, "GROUP 3");
-    expect_each(REG_PIC_CFG, '{32'h01, 32'h07, 32'h3B, 32'h01}, RESP_OKAY, "legal configuration");
+    expect_each(REG_PIC_CFG, '{32'h01, 32'h07, 32'h3B, 32'h08}, RESP_OKAY, "legal configuration");
     check_readback(REG_PIC_CFG, "picture configuration");
     group_end();
 
     group_begin("slice QP");
-    expect_each(REG_SLICE_QP, '{32'd0, 32'd63}, RESP_OKAY, "HEVC slice QP");
-    expect_each(REG_SLICE_QP, '{32'd64, 32'd75, 32'd127}, RESP_SLVERR, "HEVC slice QP");
-    write_expect(REG_PIC_CFG, 32'h03, RESP_OKAY, "VVC target");
-    expect_each(REG_SLICE_QP, '{32'd64, 32'd75}, RESP_OKAY, "VVC slice QP");
-    expect_each(REG_SLICE_QP, '{32'd76, 32'd127}, RESP_SLVERR, "VVC slice QP");
+    expect_each(REG_SLICE_QP, '{32'd0, 32'd63, 32'd64, 32'd75}, RESP_OKAY, "legal slice QP");
+    expect_each(REG_SLICE_QP, '{32'd76, 32'd127}, RESP_SLVERR, "illegal slice QP");
     check_readback(REG_SLICE_QP, "slice QP");
     group_end();
 
@@ -1959,7 +1959,6 @@ module rivoli_qrm_tb;
 
     // refused writes leave the matrices of a picture alone
     group_begin("refusals before a picture");
-    write_expect(REG_SLICE_QP, 32'd30, RESP_OKAY, "slice QP legal for both targets");
     prepare_picture(names[0]);
     for (int slot = 0; slot < SLOTS; slot++) begin
       write_expect(REG_TGT_WEIGHT + 16'(64 * slot + 8 * below(8)), 32'h1010_0710, RESP_SLVERR, "target weight 7");
