@@ -410,16 +410,23 @@ module qrm_coef_path
   );
 
   qrm_chroma_mapper u_chroma_mapper (
+    .clk          (fetch_clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
     .tgt_vvc      (cfg.tgt_vvc),
     .cb_offset    (cfg.cb_offset),
     .cr_offset    (cfg.cr_offset),
     .joint_offset (cfg.joint_offset),
-    .cb_table    (cb_table),
-    .cr_table    (cr_table),
-    .joint_table (joint_table),
-    .group_qp    (mapper_qp),
-    .comp        (mapper_comp),
-    .target_qp   (mapper_qt)
+    .cb_table     (cb_table),
+    .cr_table     (cr_table),
+    .joint_table  (joint_table),
+    .index_load   (read_a),
+    .request_qp   (request_group_qp),
+    .entry_load   (read_b),
+    .target_load  (rows_high_write),
+    .group_qp     (mapper_qp),
+    .comp         (mapper_comp),
+    .target_qp    (mapper_qt)
   );
 
   // configuration writes come only while the reader is idle

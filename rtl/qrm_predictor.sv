@@ -52,6 +52,8 @@ module qrm_predictor
   } predictor_state_t;
 
   predictor_state_t state;
+  logic             head_valid;
+  logic             second_valid;
 
   // ------------------------------------------------------------
   // Coding units of an arriving group
@@ -136,7 +138,7 @@ module qrm_predictor
   assign work = records[read_pointer];
 
   assign predictor_room = record_count <= 3'd2;
-  assign active         = (record_count != 3'd0) | (state != IDLE) | dqp_valid;
+  assign active         = (record_count != 3'd0) | (state != IDLE) | head_valid;
 
   // ------------------------------------------------------------
   // Group position in the CTB
@@ -206,6 +208,7 @@ module qrm_predictor
   logic       cu_last_group;
   logic [1:0] square_size;
   logic [5:0] square_base;
+  logic [5:0] entry_mask;
 
   // a CU larger than the group opens its effective group at its first
   // group and closes it at its last, possibly several regions later
@@ -237,9 +240,18 @@ module qrm_predictor
       square_size = cfg.group_size;
     end
     case (square_size)
-      2'd0:    square_base = block_entry;
-      2'd1:    square_base = {block_entry[5:2], 2'd0};
-      default: square_base = {block_entry[5:4], 4'd0};
+      2'd0: begin
+        square_base = block_entry;
+        entry_mask  = 6'b111111;
+      end
+      2'd1: begin
+        square_base = {block_entry[5:2], 2'd0};
+        entry_mask  = 6'b111100;
+      end
+      default: begin
+        square_base = {block_entry[5:4], 4'd0};
+        entry_mask  = 6'b110000;
+      end
     endcase
   end
 
@@ -251,6 +263,7 @@ module qrm_predictor
   logic [6:0] above_held;
   logic [5:0] effective_qp;
   logic [6:0] effective_pred;
+  logic [6:0] effective_delta;
   logic       effective_coded;
   logic [3:0] effective_start;
 
@@ -261,9 +274,11 @@ module qrm_predictor
   logic       opened;
   logic       emit;
 
+  // the output buffer has room whenever its second entry is empty, so
+  // dqp_ready never reaches the sequence
   assign sum         = {1'b0, left_held} + {1'b0, above_held} + 8'd1;
   assign predicted   = sum[7:1];
-  assign output_free = ~dqp_valid | dqp_ready;
+  assign output_free = ~second_valid;
   assign continued   = (state == READ) & large_cu & ~cu_first_group;
   assign opened      = (state == PREDICT) & large_cu & ~cu_last_group;
   assign emit        = (state == EMIT) & output_free;
@@ -304,33 +319,14 @@ module qrm_predictor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == READ) begin
-      left_held  <= left_qp;
-      above_held <= above_qp;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (continued) begin
-      effective_coded <= effective_coded | work.coded;
-    end else if (state == PREDICT) begin
-      effective_qp    <= work.qp;
-      effective_pred  <= predicted;
-      effective_coded <= work.coded;
-      effective_start <= large_cu ? 4'd0 : work.cu_start;
-    end
-  end
-
   // ------------------------------------------------------------
   // Delta QP
   // ------------------------------------------------------------
 
   logic signed [7:0] difference;
   logic signed [7:0] delta;
-  logic        [6:0] decoder_qp;
 
-  assign difference = signed'({2'd0, effective_qp}) - signed'({1'b0, effective_pred});
+  assign difference = signed'({2'd0, work.qp}) - signed'({1'b0, predicted});
 
   always_comb begin
     delta = difference;
@@ -349,6 +345,47 @@ module qrm_predictor
     end
   end
 
+  // ------------------------------------------------------------
+  // Held group values
+  // ------------------------------------------------------------
+
+  logic [5:0] base_held;
+  logic [5:0] mask_held;
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      left_held  <= left_qp;
+      above_held <= above_qp;
+      base_held  <= square_base;
+      mask_held  <= entry_mask;
+    end
+  end
+
+  // reset because an empty output head copies them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      effective_qp    <= '0;
+      effective_pred  <= '0;
+      effective_delta <= '0;
+      effective_coded <= 1'b0;
+      effective_start <= '0;
+    end else if (continued) begin
+      effective_coded <= effective_coded | work.coded;
+    end else if (state == PREDICT) begin
+      effective_qp    <= work.qp;
+      effective_pred  <= predicted;
+      effective_delta <= delta[6:0];
+      effective_coded <= work.coded;
+      effective_start <= large_cu ? 4'd0 : work.cu_start;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Decoder QP
+  // ------------------------------------------------------------
+
+  logic [6:0] decoder_qp;
+
   assign decoder_qp = effective_coded ? {1'b0, effective_qp} : effective_pred;
 
   always_ff @(posedge clk) begin
@@ -363,23 +400,15 @@ module qrm_predictor
   // Decoder QP map
   // ------------------------------------------------------------
 
-  logic [5:0] entry_mask;
-
-  always_comb begin
-    case (square_size)
-      2'd0:    entry_mask = 6'b111111;
-      2'd1:    entry_mask = 6'b111100;
-      default: entry_mask = 6'b110000;
-    endcase
-  end
-
+  // the square is taken from the held copies, because the record queue's
+  // read path is too long to reach every entry's enable in the same cycle
   for (genvar e = 0; e < 64; e++) begin : g_entry
 
     logic       in_square;
     logic [3:0] local_index;
 
-    assign in_square   = ((6'(e) ^ square_base) & entry_mask) == 6'd0;
-    assign local_index = 4'(e) & ~entry_mask[3:0];
+    assign in_square   = ((6'(e) ^ base_held) & mask_held) == 6'd0;
+    assign local_index = 4'(e) & ~mask_held[3:0];
 
     always_ff @(posedge clk) begin
       if (emit & in_square) begin
@@ -394,35 +423,72 @@ module qrm_predictor
   end
 
   // ------------------------------------------------------------
-  // Output register
+  // Output buffer
   // ------------------------------------------------------------
 
-  logic dqp_last;
+  typedef struct packed {
+    logic [6:0] data;
+    logic [6:0] qp;
+    logic       coded;
+  } dqp_entry_t;
+
+  dqp_entry_t arriving;
+  dqp_entry_t head;
+  dqp_entry_t second;
+  dqp_entry_t head_if_held;
+  dqp_entry_t head_if_ready;
+  logic       valid_if_ready;
+  logic       last_sent;
+
+  assign arriving.data  = effective_delta;
+  assign arriving.qp    = {1'b0, effective_qp};
+  assign arriving.coded = effective_coded;
+
+  // Both outcomes are formed from registered state, and dqp_ready only
+  // chooses between them at the head flops. An empty head follows the
+  // arriving entry, so that its load needs no term in emit. The sequence
+  // sees a freed entry through second_valid one cycle later.
+  assign head_if_held   = head_valid ? head : arriving;
+  assign head_if_ready  = second_valid ? second : arriving;
+  assign valid_if_ready = second_valid | emit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dqp_valid <= 1'b0;
-      dqp_data  <= '0;
-      dqp_qp    <= '0;
-      dqp_coded <= 1'b0;
-      dqp_last  <= 1'b0;
-    end else if (emit) begin
-      dqp_valid <= 1'b1;
-      dqp_data  <= delta[6:0];
-      dqp_qp    <= {1'b0, effective_qp};
-      dqp_coded <= effective_coded;
-      dqp_last  <= work.picture_last;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
+      head         <= '0;
     end else if (dqp_ready) begin
-      dqp_valid <= 1'b0;
+      head_valid   <= valid_if_ready;
+      second_valid <= 1'b0;
+      head         <= head_if_ready;
+    end else begin
+      head_valid   <= head_valid | emit;
+      second_valid <= second_valid | (emit & head_valid);
+      head         <= head_if_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst | start) begin
-      finished <= 1'b0;
-    end else if (dqp_valid & dqp_ready & dqp_last) begin
-      finished <= 1'b1;
+    if (emit & head_valid) begin
+      second <= arriving;
     end
   end
+
+  assign dqp_valid = head_valid;
+  assign dqp_data  = head.data;
+  assign dqp_qp    = head.qp;
+  assign dqp_coded = head.coded;
+
+  // the picture's last record is the last to enter the buffer, so the
+  // picture is finished once it has been sent and the buffer is empty
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      last_sent <= 1'b0;
+    end else if (emit & work.picture_last) begin
+      last_sent <= 1'b1;
+    end
+  end
+
+  assign finished = last_sent & ~head_valid;
 
 endmodule
