@@ -158,13 +158,20 @@ module qrm_coef_path_tb;
   function automatic int target_qp(int region, int group, int comp);
     int qp;
     int index;
-    int top;
+    int chroma;
     qp = region_group_qp(region, group);
     if (comp == 0) return qp;
-    top   = vvc ? 75 : 69;
+
+    // VVC adds the offset after the table, HEVC before it
+    if (vvc) begin
+      chroma = table_entry(comp - 1, qp) + offset_of(comp);
+      if (chroma < 0) chroma = 0;
+      if (chroma > 75) chroma = 75;
+      return chroma;
+    end
     index = qp + offset_of(comp);
     if (index < 0) index = 0;
-    if (index > top) index = top;
+    if (index > 69) index = 69;
     return table_entry(comp - 1, index);
   endfunction
 
