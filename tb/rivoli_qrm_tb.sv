@@ -12,6 +12,8 @@ module rivoli_qrm_tb;
   localparam int AXI_WAIT_LIMIT  = 4000;
   localparam int RESET_CYCLES    = 8;
   localparam int RUN_POLLS       = 40;
+  localparam int RATE_GOAL       = 2670;
+  localparam int QPMAP_CRAWL     = 95;
 
   // ============================================================
   // Clocks
@@ -1314,14 +1316,16 @@ module rivoli_qrm_tb;
       "pairs":    return split_names({"pair_avc_hevc,pair_avc_vvc,pair_hevc_hevc,pair_hevc_vvc,smoke"});
       "edges":    return split_names({"edge_40x56_mean48,edge_72x40_mixed,edge_72x40_uniform,",
                                       "edge_avc_48x48_uniform,edge_avc_80x48_mixed,",
-                                      "row_reset_on,row_reset_off,row_reset_vvc"});
+                                      "row_reset_on,row_reset_off,row_reset_vvc,",
+                                      "delta_wrap_hevc,delta_wrap_vvc"});
       "extremes": return split_names({"extreme_levels,extreme_qp_high,extreme_qp_high_avc,extreme_qp_low,",
                                       "extreme_qp_low_avc,extreme_qp_low_vvc,extreme_weights_avc,",
-                                      "extreme_weights_hevc,clip_output,avc_dc_max_hevc,avc_dc_max_vvc"});
+                                      "extreme_weights_hevc,clip_output,avc_dc_max_hevc,avc_dc_max_vvc,",
+                                      "factor_carry,factor_step"});
       "groups":   return split_names({"tb32_group16,tb32_group8,group8,group16,group32,group32_avc,",
                                       "cu32_group16_vvc,cu64_group8,late_coded_cu_hevc,late_coded_cu_vvc,",
                                       "zero_groups_avc_vvc,zero_groups_hevc,zero_groups_vvc,joint_cbcr,",
-                                      "random_weights"});
+                                      "random_weights,ctb64_group8,ctb64_group16_vvc,ctb64_group32"});
       default:    return split_names(set);
     endcase
   endfunction
@@ -1354,6 +1358,9 @@ module rivoli_qrm_tb;
     launch_picture();
     finish_picture();
     cycles = last_level_cycle - first_coef_cycle;
+    if (cycles <= 0 || (1000 * levels_out) / cycles < RATE_GOAL)
+      fail($sformatf("%0d levels in %0d cycles is below the goal of %0d per 1000 cycles", levels_out, cycles,
+                     RATE_GOAL));
     group_end($sformatf("%0d levels in %0d cycles", levels_out, cycles));
     if (cycles > 0)
       $display("FIGURE coefficients_per_kilocycle %0d", (1000 * levels_out) / cycles);
@@ -1380,6 +1387,16 @@ module rivoli_qrm_tb;
         steady_traffic();
       else
         random_traffic();
+
+      // Every fourth picture gets its QP map at a crawl, so that the
+      // coefficients of later regions wait in the buffer before their
+      // group QPs exist.
+      if (i % 4 == 2) begin
+        coef_gap  = 0;
+        qpmap_gap = QPMAP_CRAWL;
+        $display("TRAFFIC QP map idle %0d%% of cycles, coefficients without gaps", qpmap_gap);
+      end
+
       group_begin($sformatf("picture %s", names[i]));
       prepare_picture(names[i]);
       launch_picture();
@@ -1921,6 +1938,19 @@ module rivoli_qrm_tb;
     write_expect(REG_CR_TABLE + 16'd72, 32'h7F00_0000, RESP_SLVERR, "entry 127");
     write_expect(REG_JOINT_TABLE, 32'h0000_0050, RESP_SLVERR, "entry 80");
     check_all_readback("chroma tables");
+    group_end();
+
+    // 75 and 52 are complements in seven bits, so every entry bit is read at 0 and at 1
+    group_begin("chroma table bits");
+    for (int pass = 0; pass < 2; pass++) begin
+      data = (pass == 0) ? 32'h344B_344B : 32'h4B34_4B34;
+      for (int word = 0; word < TABLE_WORDS; word++) begin
+        write_expect(REG_CB_TABLE    + 16'(4 * word), data, RESP_OKAY, "table pattern");
+        write_expect(REG_CR_TABLE    + 16'(4 * word), data, RESP_OKAY, "table pattern");
+        write_expect(REG_JOINT_TABLE + 16'(4 * word), data, RESP_OKAY, "table pattern");
+      end
+      check_all_readback("chroma table bits");
+    end
     group_end();
 
     group_begin("weights");

@@ -5,6 +5,7 @@
 # ============================================================
 
 import argparse
+import functools
 import math
 import os
 import random
@@ -18,9 +19,9 @@ sys.path.insert(0, ROOT)
 
 from model.qrm_model import (  # noqa: E402
     COMP_CB, COMP_CR, COMP_JOINT, COMP_Y,
-    KIND_AC, KIND_CHROMA_DC, KIND_LUMA_DC, KIND_PLAIN,
-    TABLE_ENTRIES, Beat, Geometry, Matrix, Model, PictureConfig, QpWord,
-    config_writes, run_case, slot_of, write_hex, z_square,
+    INTER_OFFSET, INTRA_OFFSET, KIND_AC, KIND_CHROMA_DC, KIND_LUMA_DC, KIND_PLAIN,
+    QUANT_SCALE, TABLE_ENTRIES, Beat, Geometry, Matrix, Model, PictureConfig, QpWord,
+    config_writes, dequantize, reciprocal, run_case, slot_of, write_hex, z_square,
 )
 
 BASE_SEED = 0x51524D
@@ -80,7 +81,7 @@ def source_chroma_qps(qp_y, src_hevc, cb_offset, cr_offset):
 # Scaling matrices
 # ------------------------------------------------------------
 
-def make_matrix(rng, style, side, low, with_dc):
+def make_matrix(rng, style, side, low, with_dc, choices=None):
     if style == "flat":
         entries = [[16] * side for _ in range(side)]
         return Matrix(entries, 16 if with_dc else 0)
@@ -101,6 +102,10 @@ def make_matrix(rng, style, side, low, with_dc):
     if style == "random":
         entries = [[rng.randint(low, 255) for _ in range(side)] for _ in range(side)]
         return Matrix(entries, rng.randint(low, 255) if with_dc else 0)
+
+    if style == "choices":
+        entries = [[rng.choice(choices) for _ in range(side)] for _ in range(side)]
+        return Matrix(entries, rng.choice(choices) if with_dc else 0)
 
     # extreme: the end values of the range dominate
     choices = (low, low, 255, 255, low + 1, 254, 16)
@@ -162,6 +167,9 @@ class CaseSpec:
     dc_extreme: float = 0.0
     joint: float = 0.0
     full_beats: bool = False
+    target_choices: tuple = None
+    qp_sequence: tuple = None
+    factor_step: int = 0
     seed: int = 0
     content_seed: int = None
 
@@ -196,6 +204,8 @@ class Content:
         self.tbs = []
         for cu in self.cus:
             self.tbs += self.make_tbs(cu)
+        if spec.factor_step:
+            self.tune_levels()
 
     # ---- registers and tables ----
 
@@ -322,9 +332,11 @@ class Content:
         low, high = spec.qp_range
         shared = rng.randint(low, high)
         qp = {}
-        for cu in self.cus:
+        for number, cu in enumerate(self.cus):
             if spec.qp_mode == "uniform":
                 qp_y = shared
+            elif spec.qp_mode == "sequence":
+                qp_y = spec.qp_sequence[number % len(spec.qp_sequence)]
             elif spec.qp_mode == "extreme":
                 qp_y = rng.choice((low, low, high, high, rng.randint(low, high)))
             else:
@@ -437,6 +449,30 @@ class Content:
                     levels.append(self.draw_level(frequency))
         return levels
 
+    def tune_levels(self):
+        """Levels whose target level moves when T = R Q is off by factor_step.
+
+        Rows alternate between a step up and a step down, so every lane sees
+        both. Only one target weight, flat source weights and one QP' for
+        every component are handled. A TB size with no such level keeps its
+        levels.
+        """
+        spec = self.spec
+        assert spec.src_hevc and spec.qp_mode == "uniform" and spec.chroma_identity
+        assert spec.source_weights == "flat" and len(spec.target_choices) == 1
+        assert not spec.tgt_vvc and spec.offsets == "zero"
+        qp = spec.qp_range[0]
+        weight = spec.target_choices[0]
+        for tb in self.tbs:
+            tb_log2 = int(math.log2(tb.size))
+            for number in range(len(tb.levels)):
+                direction = 1 if number // 4 % 2 == 0 else -1
+                choices = sensitive_levels(qp, tb_log2, tb.comp == COMP_Y, tb.intra,
+                                           direction * spec.factor_step, weight)
+                if choices:
+                    level = self.rng.choice(choices)
+                    tb.levels[number] = level if self.rng.random() < 0.5 else -level
+
     def dc_levels(self, count, zero):
         if zero:
             return [0] * count
@@ -449,6 +485,25 @@ class Content:
                 return [self.rng.choice(EXTREME_LEVELS)] + [0] * (count - 1)
             return [self.rng.choice(EXTREME_LEVELS + (0,)) for _ in range(count)]
         return [self.draw_level(index / count) for index in range(count)]
+
+
+@functools.lru_cache(maxsize=None)
+def sensitive_levels(qp, tb_log2, luma, intra, step, weight):
+    """Positive HEVC levels whose target level changes with T + step.
+
+    The source weight is 16 and every target weight is the one given.
+    """
+    factor = reciprocal(weight) * QUANT_SCALE[qp % 6]
+    shift = 34 + qp // 6 - tb_log2
+    offset = (INTRA_OFFSET if intra else INTER_OFFSET) << (shift - 9)
+    found = []
+    for level in range(1, 32768):
+        magnitude = abs(dequantize(level, 16, qp, 1, tb_log2, 1, 1, False, luma))
+        exact = (magnitude * factor + offset) >> shift
+        moved = (magnitude * (factor + step) + offset) >> shift
+        if exact != moved and max(exact, moved) <= 32767:
+            found.append(level)
+    return tuple(found)
 
 
 # ------------------------------------------------------------
@@ -532,7 +587,8 @@ def matrices(content, source):
     result = {}
     for slot in sorted(slots):
         side = 4 if slot < 6 else 8
-        result[slot] = make_matrix(rng, style, side, low, slot >= 12)
+        result[slot] = make_matrix(rng, style, side, low, slot >= 12,
+                                   None if source else spec.target_choices)
     return result
 
 
@@ -638,6 +694,32 @@ CASES = [
     CaseSpec("joint_cbcr", "Joint Cb-Cr TBs in the Cb places, VVC target",
              HEVC, VVC, 64, 32, 8, 32, joint=0.6, offsets="random", cu_range=(8, 16),
              profile="heavy"),
+    CaseSpec("ctb64_group8", "8x8 CUs and groups over two CTBs of 64, coded and uncoded groups",
+             HEVC, 0, 128, 64, 8, 64, cu_range=(8, 8), pattern="alternate", zero_tb=0.2),
+    CaseSpec("ctb64_group16_vvc", "16x16 groups over a whole CTB of 64, late first coded CU",
+             HEVC, VVC, 64, 64, 16, 64, cu_range=(8, 16), cu_split=0.8, pattern="late",
+             zero_tb=0.3),
+    CaseSpec("ctb64_group32", "32x32 groups over a whole CTB of 64, late first coded CU",
+             HEVC, 0, 64, 64, 32, 64, cu_range=(8, 16), cu_split=0.8, pattern="late",
+             zero_tb=0.3),
+    CaseSpec("delta_wrap_hevc", "Deltas of 31, 32, -32 and -33 around the HEVC wrap",
+             HEVC, 0, 64, 128, 32, 32, cu_range=(32, 32), pattern="late", slice_qp=32,
+             qp_mode="sequence", qp_sequence=(63, 31, 63, 30, 63, 32, 0, 33)),
+    CaseSpec("delta_wrap_vvc", "Deltas of 37, 38, -38 and -39 around the VVC wrap",
+             HEVC, VVC, 64, 128, 32, 32, cu_range=(32, 32), pattern="late", slice_qp=25,
+             qp_mode="sequence", qp_sequence=(63, 25, 63, 26, 63, 24, 62, 0)),
+    # At QP' 3 (Q = 18396) the reciprocals of these weights carry out of bit
+    # 15 of the lanes' R times Q adder and propagate through bits 16 to 18.
+    CaseSpec("factor_carry", "Target weights and QP' where R times Q carries far",
+             HEVC, 0, 64, 32, 16, 32, qp_mode="uniform", qp_range=(3, 3), chroma_identity=True,
+             target_weights="choices", target_choices=(12, 28, 36, 152, 252),
+             tb_range=(8, 32), profile="heavy"),
+    # Weight 23 is used because the reciprocal 32768 of weight 16 leaves too
+    # few levels whose rounding a step of 32 can move.
+    CaseSpec("factor_step", "Levels whose target level moves if R times Q is off by 32",
+             HEVC, 0, 64, 32, 16, 32, qp_mode="uniform", qp_range=(2, 2), chroma_identity=True,
+             source_weights="flat", target_weights="choices", target_choices=(23,),
+             cu_range=(32, 32), tb_range=(32, 32), factor_step=32),
     CaseSpec("workload", "Sustained workload, full beats, realistic levels",
              HEVC, VVC, 160, 128, 16, 64, full_beats=True, profile="normal",
              cu_range=(8, 32), tb_split=0.3, zero_tb=0.3, offsets="random"),
