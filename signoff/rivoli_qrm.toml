@@ -25,6 +25,25 @@ name = "shift"
 sdc  = ["constraints/rivoli_qrm_shift.sdc"]
 
 # --------------------------------------------------------------
+# Ports
+# --------------------------------------------------------------
+
+[[timing.port]]
+name     = "*"
+modes    = ["func"]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+# the tester drives scan shift with the functional budgets
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# --------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------
 
