@@ -30,7 +30,7 @@ SCRIPTS = flow/scripts
 RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place ci lanes image ci-flow check-placed check-placed-test cts route gds
+.PHONY: synth floorplan place placed-timing ci lanes image ci-flow check-placed check-placed-test cts route gds
 
 # ------------------------------------------------------------
 # Stages
@@ -87,6 +87,11 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-placed-test
 	signoff run signoff/rivoli_qrm.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
+
+# Setup repair on the placed database, ahead of the clock tree stage
+placed-timing: $(RESULTS)/3_place.odb
+	PLACED_ODB=$< REPAIRED_ODB=$(WORK)/3_place_repaired.odb \
+	  openroad -no_splash -exit -threads $(NUM_CORES) $(SCRIPTS)/placed_timing.tcl | tee $(WORK)/placed_timing.txt
 
 # ------------------------------------------------------------
 # Own simulations and pictures

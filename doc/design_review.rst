@@ -35,8 +35,8 @@ The findings on the first plan are listed below.
        incomplete groups, and the stream deadlocks.
      - High
      - Each buffer half holds one whole 32x32 region with all its groups.
-     - Bench runs on cases with 32x32 and 16x16 TBs over 8x8 and 16x16
-       groups, both sources.
+     - Bench run ``cases groups``: tb32_group8, tb32_group16, group8,
+       group16 (AVC).
    * - DR-02
      - AVC raster macroblocks at 7680 wide leave every map and buffer
        half with an incomplete frame, and the stream stops.
@@ -44,86 +44,87 @@ The findings on the first plan are listed below.
      - Both streams arrive in target coding order (case R2-1 below), so
        every region completes before the next. The plan's refusal of
        32x32 groups over AVC is no longer needed.
-     - Bench runs on AVC cases several macroblocks wide with 16x16 and
-       32x32 groups.
+     - Bench runs ``cases pairs`` and ``cases groups``: pair_avc_hevc,
+       pair_avc_vvc, group32_avc; ``cases edges``: edge_avc_*.
    * - DR-03
      - A registered level_ready loses beat D0 when the encoder drops
        ready while D0 is valid.
      - High
      - The raw ready pops a two-entry buffer at the east pins, and the
        requantizer holds one cycle later from registers only.
-     - Bench run with random back-pressure on level_ready and dqp_ready;
-       the workload run takes the throughput with ready held high.
+     - Every ``cases`` run (random back-pressure and input gaps, every
+       beat checked); ``workload`` with ready held high (3789 per 1000
+       cycles).
    * - DR-04
      - An all-zero group G1 updates the predictor with its group QP, and
        the decoder, which kept the predicted QP, dequantizes G2 wrongly.
      - High
      - A group is coded when any level is nonzero. An uncoded group
        gives every CU the predicted QP.
-     - Model and bench cases with all-zero groups between coded ones,
-       both targets.
+     - ``cases groups``: zero_groups_hevc, zero_groups_vvc,
+       zero_groups_avc_vvc; model test of the review's example.
    * - DR-05
      - AVC chroma DC levels scaled one per lane give one 4x4 block a DC
        and three none.
      - High
      - The coefficient writer applies the inverse Hadamard and places
        each DC at its unit's (0, 0).
-     - Model and bench cases of AVC chroma DC and Intra16x16 DC with the
-       largest values.
+     - ``cases extremes``: avc_dc_max_hevc, avc_dc_max_vvc.
    * - DR-06
      - A reset during a long back-pressure hold leaves the gated flops
        unreset, and old beats come out afterwards.
      - High
      - Every clock-gate enable is ORed with its domain's reset, and each
        reset's minimum length covers the synchronizer and one gated edge.
-     - Bench run asserting each reset during a level_ready hold.
+     - Bench runs ``core_reset`` and ``axi_reset``.
    * - DR-07
      - A target-weight write lands while the reader starts a region, so
        a group is requantized with mixed matrices.
      - High
      - Configuration writes are accepted only between pictures (case
        R2-5), and the reader starts no region while the divider is busy.
-     - Bench run with configuration writes at every phase of a picture.
+     - Bench run ``config``.
    * - DR-08
      - A bottom group row of 48 units never completes, and a shift would
        halve its mean.
      - High
      - Picture size registers give every group's last unit, and the mean
        divides by any count from 1 to 64.
-     - Bench runs at picture sizes that are not multiples of 32 or 64.
+     - ``cases edges``: edge_40x56_mean48, edge_72x40_uniform,
+       edge_72x40_mixed, edge_avc_*.
    * - DR-09
      - A core reset alone drops an accepted AXI write but answers OKAY,
        with the readies still high.
      - Medium
      - The core reset, seen in the AXI clock, holds the readies low and
        answers an accepted transfer with SLVERR.
-     - Bench runs with the core reset at each cycle of an AXI transfer,
-       and an access in the first cycle after each reset.
+     - Bench runs ``reset_sweep`` and ``core_reset``.
    * - DR-10
      - Six lanes split a beat across a luma and a Cb unit, which need two
        parameter sets.
      - Medium
      - Beats never cross a TB or a group, and may straddle two units of
        one TB.
-     - Own RTL simulation of the bench at N = 4, 5 and 6 against the model.
+     - tests/lanes/run.sh: the bench at N = 4, 5 and 6, 15 runs pass.
    * - DR-11
      - A bare output register as its own lane stage breaks the stage
        balance window.
      - High
      - The output register closes the last logic stage, and the cuts are
        moved until every stage falls in one window.
-     - Stage-balance script on the routed netlist at SS.
+     - Open: 144 ps spread in a trial synthesis of the lanes; the
+       stage-balance script on the routed netlist is not written yet.
    * - DR-12
      - The north macro row is wider than the west half.
      - Medium
      - The QP maps move to the south row.
-     - Placed-design check in CI (macro rows, orientation, channels).
+     - Placed-design check in CI (macro_rows, orientation, channels).
    * - DR-13
      - The stage budget undercounted the scan flop and the OCV.
      - Medium
      - 715 ps of logic per stage with 105 ps for the flop and 45 ps of
        OCV.
-     - Placed timing at SS, recorded in runs/.
+     - runs/first-placement.rst (placed timing at SS).
 
 3. Findings of the second review
 ================================
@@ -147,8 +148,8 @@ the specification before the RTL was written.
      - High
      - Both streams arrive in target coding order, regions are 32x32
        for every source, and reordering is done upstream.
-     - Model and bench cases of AVC to VVC and AVC to HEVC with 8x8 and
-       16x16 groups.
+     - ``cases pairs``: pair_avc_vvc (8x8 groups, CTB 64),
+       pair_avc_hevc; ``cases groups``: group16.
    * - R2-2
      - One target shift per group is wrong by a factor of two where a
        group holds 4x4 and 8x8 TBs, and AVC levels of 4 at (0, 0) and
@@ -156,23 +157,23 @@ the specification before the RTL was written.
      - High
      - The target shift follows the TB size, and AVC sources use
        quantScale tables by position class that cancel AVC's basis norms.
-     - Model checks of the hand-worked values, and bench cases with mixed
-       TB sizes and AVC sources.
+     - tests/test_model.py hand-worked values; every ``cases`` run.
    * - R2-3
      - A 32x32 CU over 8x8 groups: the plan stores predicted QPs for its
        empty groups, and a later prediction differs from the decoder's.
      - High
      - Effective groups: a CU larger than the group gets one delta QP and
        one coded flag, and the decoder QP of every CU is kept.
-     - Model and bench cases with CUs larger than groups and with groups
-       of several CUs.
+     - ``cases groups``: cu32_group16_vvc, cu64_group8,
+       late_coded_cu_hevc, late_coded_cu_vvc, ctb64_*.
    * - R2-4
      - The single-port QP map is read by the weight fetch and written by
        the stream at once, and one access is lost.
      - High
      - Reads win, and a colliding write waits in a holding register with
        qpmap_ready low. Regions start before their CTB's map is complete.
-     - Bench runs with 64x64 CTBs and independent stream timing.
+     - QP-path unit test (tests/qp); ``cases`` runs with the QP map at 5%
+       duty on every fourth picture.
    * - R2-5
      - Picture settings change while a region is half received, and the
        write window may never open between back-to-back pictures.
@@ -180,15 +181,15 @@ the specification before the RTL was written.
      - A START command opens each picture. Configuration writes are
        accepted only while no picture runs, and refused with SLVERR
        otherwise.
-     - Bench run with configuration writes at every phase of a picture.
+     - Bench runs ``config`` and ``fields``.
    * - R2-6
      - An asynchronous reset assertion reaches running AXI flops unsynchronized,
        and a response or a request flag is lost.
      - High
      - Every reset passes two flops without asynchronous clear in each
        clock, so assertion and release are both synchronous.
-     - Bench runs with the resets at their minimum length at each cycle
-       of an AXI transfer; crossings check at sign-off.
+     - Bench run ``reset_sweep``; the crossings check at sign-off is
+       not run yet.
    * - R2-7
      - The weight read inside the requantizer cannot serve a beat of 5 or
        6 coefficients that straddles three rows, since the reciprocal
@@ -196,4 +197,4 @@ the specification before the RTL was written.
      - Medium
      - The reader and the weight fetch work a unit at a time, two rows a
        cycle, ahead of the requantizer, and L counts only its arithmetic.
-     - Own RTL simulation at N = 5 and 6.
+     - tests/lanes/run.sh at N = 5 and 6.

@@ -246,7 +246,9 @@ qrm_qpmap_writer       Writes QP-map words into the map of the current CTB.
                        Yields its SRAM port to weight-fetch reads.
 qrm_group_mapper       Adds each group's QP'Y words as they arrive and forms
                        the rounded mean by a serial divider.
-qrm_chroma_mapper      Three 76-entry tables in flops, and the index clip.
+qrm_chroma_mapper      Index clip, lookup in the three 76-entry tables and the
+                       VVC offset, in three register stages alongside the
+                       weight-fetch reads.
 qrm_group_params       Per beat: source and target QP, shift and scale
                        selects that feed every lane.
 qrm_coef_reader        Drains a complete region whose group QPs are formed,
@@ -260,7 +262,8 @@ qrm_requant            N lanes behind one pipeline enable.
 qrm_lane               Dequantizes and requantizes one coefficient per cycle.
 qrm_output_stage       Two-entry level buffer at the east pins and the coded
                        flags of each 8 x 8 block.
-qrm_predictor          Delta QP and coded flag of each effective group.
+qrm_predictor          Delta QP and coded flag of each effective group, from a
+                       two-entry buffer at the east pins.
 qrm_axi_slave          AXI4-Lite protocol registers in the AXI clock.
 qrm_config             Register file, tables, matrix loading, picture
                        control and the configuration-busy flag.
@@ -457,6 +460,13 @@ registers.
 
 7. Size and timing budget
 =========================
+
+The first synthesis of the whole block at four lanes gave 122,084 logic
+cells (132,651 with buffers and ties), against a plan of about 50,000.
+Each lane alone is about 18,800 cells and the coefficient writer 18,600.
+Four is the least lane count that meets the throughput, so ``N_LANES``
+stays 4, the count nearest 50,000. The reduction of the lanes and the
+writer is open work.
 
 The budget of a core stage at SS is listed below.
 
