@@ -9,7 +9,8 @@ requantizer lanes.
 
 ![Placed layout](runs/images/placed.png)
 
-The picture shows the placed block (global placement) coloured by unit: the
+The picture shows the block after global placement in the CI run of
+commit a2a1669, coloured by unit: the
 four lanes in red, the coefficient writer, reader, queue and beat former in
 blues, the QP path in green, the configuration in orange, and the SRAMs in
 grey along the north and south edges of the west half.
