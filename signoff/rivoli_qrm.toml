@@ -64,6 +64,20 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after floorplan and global placement"
 
 # --------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave serves every protection level alike, so the AXI4-Lite protection bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "every access is a whole word, so the byte-address bits are ignored"
+
+# --------------------------------------------------------------
 # Power
 # --------------------------------------------------------------
 

@@ -56,6 +56,8 @@ timing and no separate flat-timing script is needed.
 |---|---|
 | `make ci` | The CI test: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the placed-design check with its failing-input test |
 | `make synth`, `make floorplan`, `make place` | Flow stages under `build/orfs`, each restarted only when its inputs change |
+| `make placed-timing` | Setup repair on the placed database, with its report in `build/orfs/placed_timing.txt` |
+| `make image` | Redraws the layout picture from the global placement |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
 
