@@ -521,7 +521,7 @@ module qrm_coef_writer #(
   assign busy = in_valid | w_even_write | w_odd_write | w_last | dc_step1 | dc_step2;
 
   // ------------------------------------------------------------
-  // Helpers
+  // Inverse Hadamard butterflies
   // ------------------------------------------------------------
 
   function automatic logic [17:0] hadamard_sum(
