@@ -198,3 +198,35 @@ the specification before the RTL was written.
      - The reader and the weight fetch work a unit at a time, two rows a
        cycle, ahead of the requantizer, and L counts only its arithmetic.
      - tests/lanes/run.sh at N = 5 and 6.
+
+4. Findings on the first synthesis
+==================================
+
+The case below was found in a synthesis of the coefficient writer alone
+(four lanes, LVT cells at SS), and its fix changes the coefficient
+stream's order rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The TBs of the four AVC macroblocks of a region may arrive
+       interleaved, so the coefficient writer holds the DC values of
+       every macroblock: 96 values in 1,536 flops behind a 96-to-1 read
+       multiplexer. The writer alone synthesizes to 13,838 cells with
+       2,371 flops, against about 50,000 cells for the block.
+     - Medium
+     - The TBs of an AVC macroblock arrive together, DC blocks ahead of
+       their AC blocks, and the writer holds one macroblock of DC values
+       (24 values). The writer falls to 10,686 cells with 1,217 flops.
+     - ``cases pairs``: pair_avc_hevc, pair_avc_vvc; ``cases extremes``:
+       avc_dc_max_hevc, avc_dc_max_vvc, extreme_*_avc; ``cases groups``:
+       group16, group32_avc, zero_groups_avc_vvc; ``cases edges``:
+       edge_avc_*, row_reset_vvc; coefficient-path unit test (tests/coef)
+       with AVC sources, macroblocks shuffled whole.

@@ -107,8 +107,13 @@ row k, column j of the TB's unit u, units being numbered in z-order of
 the TB. A beat carries coef_count levels of one TB with consecutive
 indices, starting at coef_index. A TB's beats come in index order and
 the TBs of a region are not interleaved. Their order within the region
-is free. Every in-picture unit of the region is covered by exactly one
-TB, all-zero TBs included. coef_last marks the region's last beat.
+is free for an HEVC source. For an AVC source the TBs of one macroblock
+(luma, Cb and Cr) must arrive together, with no TB of another macroblock
+between the macroblock's first and last TB. The macroblocks of a region
+may come in any order, and so may the TBs inside a macroblock apart
+from the DC block rule below. Every in-picture unit of the region is
+covered by exactly one TB, all-zero TBs included. coef_last marks the
+region's last beat.
 
 An AVC luma DC block has coef_kind 1, the macroblock's origin in
 coef_tb_x and coef_tb_y, coef_tb_size 2 and levels 0 to 15, level
@@ -117,6 +122,15 @@ coef_kind 2, the 8 x 8 chroma block's origin, coef_tb_size 1 and levels
 0 to 3, level 2i + j at row i, column j. The AC blocks of such
 macroblocks have coef_kind 3 and carry 16 levels, of which the first is
 ignored. The DC block precedes its AC blocks.
+
+The block holds the transformed DC values of one macroblock, and each
+DC block replaces those of its component. If a macroblock's TBs are
+interleaved with another's, or an AC block comes before its DC block,
+each AC block takes the DC values last transformed for its component.
+The output level at position (0, 0) of such an AC block, and every
+delta QP that depends on it, is then unspecified. The block keeps
+running and keeps its handshakes, and every beat still leaves in
+canonical order.
 
 2.2 QP map
 ----------

@@ -147,7 +147,11 @@ transform, ``f = H c H``, with::
 Each f is clipped by clip16 and becomes the level c at position (0, 0)
 of the unit in row i, column j of the DC block's area. Levels sent at
 position (0, 0) of the AC blocks of such a macroblock are ignored. The
-DC block of a macroblock arrives before its AC blocks.
+DC block of a macroblock arrives before its AC blocks, and the TBs of
+one macroblock arrive together (interface, section 2.1). The writer
+therefore holds the transformed DC values of one macroblock only (16
+luma, 4 Cb and 4 Cr), and each DC block overwrites those of its
+component.
 
 2.6 Requantization
 ------------------

@@ -166,8 +166,10 @@ module qrm_coef_writer #(
   logic [3:0]  fill;
   logic [15:0] window [12];
   logic [15:0] residue [3];
+  logic [15:0] luma_held [16];
+  logic [15:0] cb_held [4];
+  logic [15:0] cr_held [4];
   logic [15:0] dc_value;
-  logic [15:0] dc_store [96];
 
   logic [5:0]  luma_origin;
   logic [3:0]  chroma_origin;
@@ -193,9 +195,6 @@ module qrm_coef_writer #(
   assign dc_beat    = in_valid & ((in_kind == KIND_LUMA_DC) | (in_kind == KIND_CHROMA_DC));
   assign offset     = in_index[1:0];
   assign fill       = {2'b00, offset} + {1'b0, in_count};
-
-  // the first level of an AC block is replaced by its transformed DC
-  assign dc_value = dc_store[unit_base];
 
   always_comb begin
     for (int q = 0; q < 12; q++) begin
@@ -224,6 +223,15 @@ module qrm_coef_writer #(
       2'd0:    unit_base = {1'b0, luma_origin};
       2'd2:    unit_base = {3'b101, chroma_origin};
       default: unit_base = {3'b100, chroma_origin};
+    endcase
+  end
+
+  // the first level of an AC block is replaced by its transformed DC
+  always_comb begin
+    case (in_comp)
+      2'd0:    dc_value = luma_held[luma_origin[3:0]];
+      2'd2:    dc_value = cr_held[chroma_origin[1:0]];
+      default: dc_value = cb_held[chroma_origin[1:0]];
     endcase
   end
 
@@ -317,13 +325,15 @@ module qrm_coef_writer #(
 
   logic        collect_clk;
   logic        rows_pass_clk;
+  logic        luma_clk;
+  logic        cb_clk;
+  logic        cr_clk;
   logic [15:0] collected [16];
   logic [3:0]  lane_of [16];
   logic        dc_step1;
   logic        dc_step2;
   logic        dc_luma;
   logic        dc_cr;
-  logic [1:0]  dc_macroblock;
   logic [17:0] rows_pass [16];
   logic [19:0] columns_pass [16];
   logic [15:0] transformed [16];
@@ -352,19 +362,17 @@ module qrm_coef_writer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dc_step1      <= 1'b0;
-      dc_step2      <= 1'b0;
-      dc_luma       <= 1'b0;
-      dc_cr         <= 1'b0;
-      dc_macroblock <= '0;
+      dc_step1 <= 1'b0;
+      dc_step2 <= 1'b0;
+      dc_luma  <= 1'b0;
+      dc_cr    <= 1'b0;
     end else begin
       dc_step1 <= dc_beat & in_dc_last;
       dc_step2 <= dc_step1;
 
       if (dc_beat & in_dc_last) begin
-        dc_luma       <= in_kind == KIND_LUMA_DC;
-        dc_cr         <= in_comp == 2'd2;
-        dc_macroblock <= (in_kind == KIND_LUMA_DC) ? {in_tb_y[2], in_tb_x[2]} : {in_tb_y[1], in_tb_x[1]};
+        dc_luma <= in_kind == KIND_LUMA_DC;
+        dc_cr   <= in_comp == 2'd2;
       end
     end
   end
@@ -416,66 +424,48 @@ module qrm_coef_writer #(
     end
   end
 
-  // TBs of a region come in any order, so every macroblock of the region
-  // keeps its own DC values until its AC blocks have been written
-  for (genvar m = 0; m < 4; m++) begin : g_macroblock
-    logic        luma_clk;
-    logic        cb_clk;
-    logic        cr_clk;
-    logic [15:0] luma_held [16];
-    logic [15:0] cb_held [4];
-    logic [15:0] cr_held [4];
+  // The TBs of a macroblock arrive together, so one macroblock of DC values
+  // is held, and the next macroblock's DC block overwrites it.
+  qrm_clock_gate u_luma_gate (
+    .clk       (data_clk),
+    .enable    (dc_step2 & dc_luma),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (luma_clk)
+  );
 
-    qrm_clock_gate u_luma_gate (
-      .clk       (data_clk),
-      .enable    (dc_step2 & dc_luma & (dc_macroblock == m[1:0])),
-      .reset     (rst),
-      .scan_en   (scan_en),
-      .gated_clk (luma_clk)
-    );
+  qrm_clock_gate u_cb_gate (
+    .clk       (data_clk),
+    .enable    (dc_step2 & ~dc_luma & ~dc_cr),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (cb_clk)
+  );
 
-    qrm_clock_gate u_cb_gate (
-      .clk       (data_clk),
-      .enable    (dc_step2 & ~dc_luma & ~dc_cr & (dc_macroblock == m[1:0])),
-      .reset     (rst),
-      .scan_en   (scan_en),
-      .gated_clk (cb_clk)
-    );
+  qrm_clock_gate u_cr_gate (
+    .clk       (data_clk),
+    .enable    (dc_step2 & ~dc_luma & dc_cr),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (cr_clk)
+  );
 
-    qrm_clock_gate u_cr_gate (
-      .clk       (data_clk),
-      .enable    (dc_step2 & ~dc_luma & dc_cr & (dc_macroblock == m[1:0])),
-      .reset     (rst),
-      .scan_en   (scan_en),
-      .gated_clk (cr_clk)
-    );
-
-    // unit z of the macroblock takes the result of row {z[3], z[1]}, column {z[2], z[0]}
-    always_ff @(posedge luma_clk) begin
-      for (int z = 0; z < 16; z++) begin
-        luma_held[z] <= transformed[8*((z >> 3) & 1) + 4*((z >> 1) & 1) + 2*((z >> 2) & 1) + (z & 1)];
-      end
+  // unit z of the macroblock takes the result of row {z[3], z[1]}, column {z[2], z[0]}
+  always_ff @(posedge luma_clk) begin
+    for (int z = 0; z < 16; z++) begin
+      luma_held[z] <= transformed[8*((z >> 3) & 1) + 4*((z >> 1) & 1) + 2*((z >> 2) & 1) + (z & 1)];
     end
+  end
 
-    always_ff @(posedge cb_clk) begin
-      for (int z = 0; z < 4; z++) begin
-        cb_held[z] <= transformed[z];
-      end
+  always_ff @(posedge cb_clk) begin
+    for (int z = 0; z < 4; z++) begin
+      cb_held[z] <= transformed[z];
     end
+  end
 
-    always_ff @(posedge cr_clk) begin
-      for (int z = 0; z < 4; z++) begin
-        cr_held[z] <= transformed[z];
-      end
-    end
-
-    for (genvar z = 0; z < 16; z++) begin : g_luma
-      assign dc_store[16*m + z] = luma_held[z];
-    end
-
-    for (genvar z = 0; z < 4; z++) begin : g_chroma
-      assign dc_store[64 + 4*m + z] = cb_held[z];
-      assign dc_store[80 + 4*m + z] = cr_held[z];
+  always_ff @(posedge cr_clk) begin
+    for (int z = 0; z < 4; z++) begin
+      cr_held[z] <= transformed[z];
     end
   end
 

@@ -515,15 +515,28 @@ def region_of(tb, luma):
     return (tb.x * scale // 32 * 32, tb.y * scale // 32 * 32)
 
 
-def order_region(rng, tbs):
-    """Random TB order in which each DC block precedes its AC blocks."""
-    order = list(tbs)
-    rng.shuffle(order)
-    for dc in [tb for tb in order if tb.kind in (KIND_LUMA_DC, KIND_CHROMA_DC)]:
-        order.remove(dc)
-        first = min(index for index, tb in enumerate(order)
-                    if tb.kind == KIND_AC and tb.owner == dc.owner and tb.comp == dc.comp)
-        order.insert(first, dc)
+def order_region(rng, tbs, avc):
+    """Random TB order. AVC macroblocks come whole, each DC block ahead of its AC blocks."""
+    if not avc:
+        order = list(tbs)
+        rng.shuffle(order)
+        return order
+
+    by_owner = {}
+    for tb in tbs:
+        by_owner.setdefault(tb.owner, []).append(tb)
+    macroblocks = list(by_owner.values())
+    rng.shuffle(macroblocks)
+
+    order = []
+    for macroblock in macroblocks:
+        rng.shuffle(macroblock)
+        for dc in [tb for tb in macroblock if tb.kind in (KIND_LUMA_DC, KIND_CHROMA_DC)]:
+            macroblock.remove(dc)
+            first = min(index for index, tb in enumerate(macroblock)
+                        if tb.kind == KIND_AC and tb.comp == dc.comp)
+            macroblock.insert(first, dc)
+        order += macroblock
     return order
 
 
@@ -556,7 +569,7 @@ def coefficient_stream(content, lanes):
     beats = []
     for region in geometry.regions():
         region_beats = []
-        for tb in order_region(order_rng, by_region.pop(region)):
+        for tb in order_region(order_rng, by_region.pop(region), not spec.src_hevc):
             region_beats += tb_beats(beat_rng, tb, region, lanes, spec.full_beats)
         region_beats[-1].last = 1
         beats += region_beats

@@ -235,6 +235,7 @@ module qrm_coef_path_tb;
   } tb_t;
 
   tb_t region_tbs [$];
+  int  macroblock_first [$];
 
   typedef struct {
     logic [16*N-1:0] data;
@@ -370,6 +371,7 @@ module qrm_coef_path_tb;
     y     = (m / 2) * 16;
     kind  = $urandom_range(0, 2);
     intra = (kind == 0) ? 1 : $urandom_range(0, 1);
+    macroblock_first.push_back(region_tbs.size());
     for (int b = 0; b < 4; b++) begin
       block_cu[region][4 * m + b]       = 1;
       cu_first_block[region][4 * m + b] = 4 * m;
@@ -445,30 +447,44 @@ module qrm_coef_path_tb;
     end
   endtask
 
-  // random TB order in which every DC block comes before its AC blocks
+  // Random TB order in which every DC block comes before its AC blocks. The
+  // TBs of an AVC macroblock stay together, and the macroblocks are shuffled.
   task automatic emit_region();
     bit sent [];
-    int order [$];
-    sent = new[region_tbs.size()];
-    foreach (region_tbs[t]) order.push_back(t);
-    order.shuffle();
-    foreach (order[o]) begin
-      int t;
-      t = order[o];
-      if (sent[t]) continue;
-      if (region_tbs[t].kind == 3) begin
-        foreach (region_tbs[d]) begin
-          if (!sent[d] && region_tbs[d].kind inside {1, 2} && region_tbs[d].owner == region_tbs[t].owner) begin
-            sent[d] = 1'b1;
-            tb_beats(region_tbs[d], 1'b0);
+    int bounds [$];
+    int spans [$];
+    sent   = new[region_tbs.size()];
+    bounds = macroblock_first;
+    if (bounds.size() == 0) bounds.push_back(0);
+    foreach (bounds[n]) spans.push_back(n);
+    spans.shuffle();
+    foreach (spans[n]) begin
+      int order [$];
+      int first;
+      int stop;
+      first = bounds[spans[n]];
+      stop  = (spans[n] + 1 < bounds.size()) ? bounds[spans[n] + 1] : region_tbs.size();
+      for (int t = first; t < stop; t++) order.push_back(t);
+      order.shuffle();
+      foreach (order[o]) begin
+        int t;
+        t = order[o];
+        if (sent[t]) continue;
+        if (region_tbs[t].kind == 3) begin
+          foreach (region_tbs[d]) begin
+            if (!sent[d] && region_tbs[d].kind inside {1, 2} && region_tbs[d].owner == region_tbs[t].owner) begin
+              sent[d] = 1'b1;
+              tb_beats(region_tbs[d], 1'b0);
+            end
           end
         end
+        sent[t] = 1'b1;
+        tb_beats(region_tbs[t], 1'b0);
       end
-      sent[t] = 1'b1;
-      tb_beats(region_tbs[t], 1'b0);
     end
     stream[$].last = 1;
     region_tbs.delete();
+    macroblock_first.delete();
   endtask
 
   function automatic bit block_inside(int region, int b);
