@@ -107,15 +107,15 @@ value d is::
 
 The source constants are listed in the next table.
 
-=================================  =====================  =====  ========
-Coefficient                        k                      b      rounding
-=================================  =====================  =====  ========
-HEVC, TB of size N                 levelScale[qs % 6]     lg N+5 yes
-AVC 4x4 TB                         norm4[qs % 6][class4]  4      yes
-AVC 8x8 TB                         norm8[qs % 6][class8]  6      yes
-AVC Intra16x16 luma DC position    norm4[qs % 6][0]       6      yes
-AVC chroma DC position             norm4[qs % 6][0]       5      no
-=================================  =====================  =====  ========
+=================================  =====================  =======  ========
+Coefficient                        k                      b        rounding
+=================================  =====================  =======  ========
+HEVC, TB of size N                 levelScale[qs % 6]     lg N+5   yes
+AVC 4x4 TB                         norm4[qs % 6][class4]  4        yes
+AVC 8x8 TB                         norm8[qs % 6][class8]  6        yes
+AVC Intra16x16 luma DC position    norm4[qs % 6][0]       6        yes
+AVC chroma DC position             norm4[qs % 6][0]       5        no
+=================================  =====================  =======  ========
 
 The constant tables are as follows::
 
@@ -174,20 +174,20 @@ tables equal ``quantScale`` times the ratio of the AVC basis norms to
 HEVC's at that position, rounded, so that an AVC level and an HEVC level
 of the same step requantize alike.
 
-=======  ====================================================
-Table    Values, qt % 6 = 0 to 5
-=======  ====================================================
+==========  ====================================================
+Table       Values, qt % 6 = 0 to 5
+==========  ====================================================
 quantScale  26214 23302 20560 18396 16384 14564
-avc4[0]  13107 11651 10280 9198 8192 7282
-avc4[1]  8192 7282 6425 5749 5120 4551
-avc4[2]  10362 9211 8127 7272 6476 5757
-avc8[0]  13107 11651 10280 9198 8192 7282
-avc8[1]  14797 13153 11605 10384 9248 8221
-avc8[2]  8192 7282 6425 5749 5120 4551
-avc8[3]  13926 12379 10923 9773 8704 7737
-avc8[4]  10362 9211 8127 7272 6476 5757
-avc8[5]  11010 9787 8635 7726 6881 6117
-=======  ====================================================
+avc4[0]     13107 11651 10280 9198 8192 7282
+avc4[1]     8192 7282 6425 5749 5120 4551
+avc4[2]     10362 9211 8127 7272 6476 5757
+avc8[0]     13107 11651 10280 9198 8192 7282
+avc8[1]     14797 13153 11605 10384 9248 8221
+avc8[2]     8192 7282 6425 5749 5120 4551
+avc8[3]     13926 12379 10923 9773 8704 7737
+avc8[4]     10362 9211 8127 7272 6476 5757
+avc8[5]     11010 9787 8635 7726 6881 6117
+==========  ====================================================
 
 The offset o is one third (171/512) of the quantization step for intra
 TBs and one sixth (85/512) for inter TBs.
