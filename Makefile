@@ -15,9 +15,10 @@ NUM_CORES ?= 4
 # left free so that repair can size the scan flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
-# Synthesis maps to LVT and RVT only. Timing repair may later swap critical
-# cells to SLVT, whose share of all cells must stay within 25%.
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# Synthesis maps to LVT only, since the area mapper takes no account of
+# speed. Timing repair may later swap critical cells to SLVT, whose share of
+# all cells must stay within 25%.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -26,11 +27,35 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DONT_USE_CELLS='$(DONT_USE)'
 
 RESULTS = $(WORK)/results/asap7/rivoli_qrm/base
+STAMPS  = $(WORK)/stamps
 SCRIPTS = flow/scripts
+STAGES  = flow/stages
 RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place placed-timing ci lanes image ci-flow check-placed check-placed-test cts route gds
+.PHONY: synth floorplan place cts grt route final gds placed-timing ci lanes image ci-flow \
+        check-placed check-placed-test FORCE
+
+# ------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------
+
+# A stage runs again when the content of one of its inputs changed, not
+# its date, because a fresh checkout gives every file a new date.
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) $(SDC) flow/config.mk $(STAGES)/synth.mk $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc_area.script))
+$(eval $(call stamp,floorplan,$(STAGES)/floorplan.mk $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/macros.tcl \
+                              $(SCRIPTS)/pins.tcl $(SCRIPTS)/tapcell.tcl $(SCRIPTS)/pdn.tcl))
+$(eval $(call stamp,global_place,$(STAGES)/place.mk $(SCRIPTS)/scan_stitch.tcl))
+$(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(SCRIPTS)/clone_lane_drivers.tcl))
+$(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
+$(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/final_pre.tcl))
 
 # ------------------------------------------------------------
 # Stages
@@ -39,26 +64,42 @@ SDC     = $(wildcard constraints/*.sdc)
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(RESULTS)/6_final.odb
+gds:       $(RESULTS)/6_final.gds
 ci-flow:   check-placed
 
-# Each stage starts again from scratch when one of its own inputs changed.
-# The flow scripts do not track their hook scripts themselves.
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk $(SCRIPTS)/synth.tcl
+# The flow's do- targets run one step each without looking at dates, so
+# only the stamps above decide what runs again.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SCRIPTS)/scan_swap.tcl \
-                            $(SCRIPTS)/macros.tcl $(SCRIPTS)/pins.tcl \
-                            $(SCRIPTS)/tapcell.tcl $(SCRIPTS)/pdn.tcl
-	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl
-	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) place
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail_place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------
 # Placed-design check
@@ -103,11 +144,3 @@ lanes:
 image: $(RESULTS)/3_3_place_gp.odb
 	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl
 	python3 $(SCRIPTS)/layout_image.py $(WORK)/boxes.txt runs/images/placed.png 760
-
-# ------------------------------------------------------------
-# Later stages
-# ------------------------------------------------------------
-
-cts route gds:
-	@echo "$@: not yet"
-	@exit 1

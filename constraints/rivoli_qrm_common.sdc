@@ -76,11 +76,13 @@ set_output_delay {*}$axi_clock  -min 0   [get_ports {scan_out[15]}]
 # Resets
 # ------------------------------------------------------------
 
-# reset inputs, budgeted like the other ports of their clocks
-set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0   [get_ports rst_n]
-set_input_delay {*}$axi_clock  -max 715 [get_ports s_axi_aresetn]
-set_input_delay {*}$axi_clock  -min 0   [get_ports s_axi_aresetn]
+# Reset inputs take the budgets of the other ports of their clocks, counted
+# from the clock edge at the port and not from the mean register arrival,
+# because their bound below ignores clock latency at both ends.
+set_input_delay -clock clk        -max 400 [get_ports rst_n]
+set_input_delay -clock clk        -min 0   [get_ports rst_n]
+set_input_delay -clock s_axi_aclk -max 715 [get_ports s_axi_aresetn]
+set_input_delay -clock s_axi_aclk -min 0   [get_ports s_axi_aresetn]
 
 # rst_n and s_axi_aresetn change at any time and reach only the first stage of
 # a two-stage synchronizer in each clock. Their route is bounded to one core

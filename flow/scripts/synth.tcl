@@ -51,6 +51,9 @@ if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+if {[env_var_exists_and_non_empty QRM_ABC_SCRIPT]} {
+  lset abc_args 1 $::env(QRM_ABC_SCRIPT)
+}
 abc {*}$abc_args
 splitnets
 opt_clean -purge

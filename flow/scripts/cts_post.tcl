@@ -1,0 +1,235 @@
+# ============================================================
+# cts_post.tcl
+# SRAM clocks, AXI tree balance and repair after the tree
+# ============================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# Timing with the tree built
+# ------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the registers, so the SDC is
+# read again now that the tree sets those arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(QRM_FLOW_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------
+
+# slow-corner latency of every register clock pin, in ps, by clock
+proc ::slow_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set found $clock [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc ::pin_latency {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    return [expr {[dict get $corners slow] * 1e12}]
+  }
+  error "no clock arrives at $pin_name"
+}
+
+proc ::mean {values} {
+  if {![llength $values]} {
+    error "mean of nothing"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Adds count buffers in series ahead of the load pins.
+proc ::delay_loads {loads count cell prefix location} {
+  global delay_serial
+  for {set step 0} {$step < $count} {incr step} {
+    incr delay_serial
+    insert_buffer -buffer_cell $cell -location $location -load_pins $loads \
+      -buffer_name ${prefix}_$delay_serial -net_name ${prefix}_net_$delay_serial
+  }
+}
+
+# input pins on the net of a port
+proc ::port_loads {port_name} {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port_name] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $loads
+}
+
+set delay_serial 0
+set delay_cell   BUFx4f_ASAP7_75t_L
+
+# ------------------------------------------------------------
+# SRAM clock taps
+# ------------------------------------------------------------
+
+# Each SRAM is clocked with the mean of the registers within 40 um of its
+# clock pin, so that its inputs keep their setup time and its outputs their
+# hold time. Its clock pin, off the tree since the hook before it, takes the
+# nearest net of its own clock's tree whose driver is at least 40 ps earlier
+# than that, and buffers make up the rest.
+proc ::tree_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $current
+    foreach load [$current getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# location and slow-corner latency of a net's driver
+proc ::driver_timing {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      return [list $x $y [pin_latency $name]]
+    }
+  }
+  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  set box [$pin getBBox]
+  return [list [$box xMin] [$box yMin] 0.0]
+}
+
+set units  [$block getDbUnitsPerMicron]
+set radius [expr {40 * $units}]
+set register_places {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend register_places [list $x $y [expr {[dict get $corners slow] * 1e12}]]
+  }
+}
+
+foreach entry $::sram_clock_nets {
+  lassign $entry inst_name net_name
+  set inst      [$block findInst $inst_name]
+  set clock_pin [$inst findITerm clk]
+  set pin_name  "$inst_name/clk"
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set around {}
+  foreach place $register_places {
+    lassign $place x y latency
+    if {abs($x - $pin_x) + abs($y - $pin_y) < $radius} {
+      lappend around $latency
+    }
+  }
+  set target [mean $around]
+
+  set best ""
+  set best_distance 1e30
+  foreach net [tree_nets [$block findNet $net_name]] {
+    lassign [driver_timing $net] x y latency
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$latency < $target - 40.0 && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $clock_pin connect $best
+
+  # the pins face west in R0 and east in MY
+  set side [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
+  set outside [list [expr {$pin_x / double($units) + $side}] [expr {$pin_y / double($units)}]]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set latency [pin_latency $pin_name]
+    set count [expr {int(($target - $latency) / 16.0)}]
+    puts [format "SRAM %-40s on %-32s latency %.1f ps, %d registers around at %.1f ps" \
+      $inst_name [[$clock_pin getNet] getName] $latency [llength $around] $target]
+    if {$count < 1} {
+      break
+    }
+    delay_loads [get_pins $pin_name] $count $delay_cell sram_clock $outside
+  }
+}
+
+# ------------------------------------------------------------
+# AXI tree balance
+# ------------------------------------------------------------
+
+# The AXI and core trees are built apart, and their skew shows at the
+# crossing registers. Buffers go in at the AXI root until the AXI mean
+# arrival there is within a buffer of the core tree's.
+proc ::crossing_mean {latencies from_clock to_clock side} {
+  set paths [find_timing_paths -from [get_clocks $from_clock] -to [get_clocks $to_clock] \
+    -group_path_count 100000 -endpoint_path_count 1 -path_delay max]
+  set clock [expr {$side eq "end" ? $to_clock : $from_clock}]
+  set values {}
+  foreach path $paths {
+    set pin [get_property $path [expr {$side eq "end" ? "endpoint" : "startpoint"}]]
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+      set name [get_full_name $clock_pin]
+      if {[dict exists $latencies $clock $name]} {
+        lappend values [dict get $latencies $clock $name]
+      }
+    }
+  }
+  return [mean $values]
+}
+
+proc ::crossing_offset {} {
+  set latencies [slow_latencies]
+  set core [mean [list [crossing_mean $latencies s_axi_aclk clk end] [crossing_mean $latencies clk s_axi_aclk start]]]
+  set axi  [mean [list [crossing_mean $latencies s_axi_aclk clk start] [crossing_mean $latencies clk s_axi_aclk end]]]
+  return [list $core $axi]
+}
+
+set axi_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
+set axi_location [list [expr {[$axi_box xMin] / double($units)}] [expr {[$axi_box yMax] / double($units) + 3.0}]]
+set buffer_delay 16.0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [crossing_offset] core_mean axi_mean
+  puts [format "AXI balance round %d: core %.1f ps, AXI %.1f ps at the crossing registers" \
+    $round $core_mean $axi_mean]
+  if {$round > 0 && $inserted > 0} {
+    set buffer_delay [expr {max(5.0, ($axi_mean - $last_axi) / $inserted)}]
+  }
+  set inserted [expr {int(($core_mean - $axi_mean) / $buffer_delay)}]
+  if {$inserted < 1} {
+    break
+  }
+  set last_axi $axi_mean
+  for {set step 0} {$step < $inserted} {incr step} {
+    delay_loads [port_loads s_axi_aclk] 1 $delay_cell axi_balance $axi_location
+  }
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,18 @@
+# ============================================================
+# cts.mk
+# Clock tree settings
+# ============================================================
+
+# Repair runs in the post-tree hook instead, after the SDC is read again
+# with the tree's arrivals for the port budgets.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export QRM_FLOW_SDC           = $(SDC_FILE)
+
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Hold is repaired with a margin at both corners, because sign-off loads
+# one corner at a time and the SRAM inputs need about 50 ps.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

@@ -1,0 +1,8 @@
+# ============================================================
+# route.mk
+# Global and detailed routing settings
+# ============================================================
+
+# M8 and M9 hold only straps, and the platform gives them no resistance,
+# which stops the final report's grid analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
