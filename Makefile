@@ -33,8 +33,8 @@ STAGES  = flow/stages
 RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt route final gds placed-timing ci lanes image ci-flow \
-        check-placed check-placed-test FORCE
+.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes image \
+        ci-flow check-placed check-placed-test FORCE
 
 # ------------------------------------------------------------
 # Input stamps
@@ -56,6 +56,7 @@ $(eval $(call stamp,global_place,$(STAGES)/place.mk $(SCRIPTS)/scan_stitch.tcl))
 $(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(SCRIPTS)/clone_lane_drivers.tcl))
 $(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
 $(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/final_pre.tcl))
+$(eval $(call stamp,eco,$(SCRIPTS)/eco.tcl))
 
 # ------------------------------------------------------------
 # Stages
@@ -66,6 +67,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
+eco:       $(RESULTS)/5_4_eco.odb
 route:     $(RESULTS)/5_route.odb
 final:     $(RESULTS)/6_final.odb
 gds:       $(RESULTS)/6_final.gds
@@ -92,8 +94,18 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# The ECO repairs what the extracted routing still misses and routes the
+# touched nets again. The finishing steps then read its database.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
@@ -144,3 +156,37 @@ lanes:
 image: $(RESULTS)/3_3_place_gp.odb
 	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl
 	python3 $(SCRIPTS)/layout_image.py $(WORK)/boxes.txt runs/images/placed.png 760
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RESULTS) \
+	    openroad -no_splash -exit -threads $(NUM_CORES) $(SCRIPTS)/handoff.tcl > $(HANDOFF)/$$corner.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds  $(HANDOFF)/rivoli_qrm.gds
+	cp $(RESULTS)/6_final.v    $(HANDOFF)/rivoli_qrm.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/rivoli_qrm.spef
+	cp constraints/rivoli_qrm_func.sdc constraints/rivoli_qrm_shift.sdc constraints/rivoli_qrm_common.sdc $(HANDOFF)/
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+
+# The sign-off command judges the layout in both modes, then the project's
+# own checks run on the same database. Every part runs, and the target
+# fails when any of them failed.
+signoff: handoff
+	status=0; \
+	signoff run signoff/rivoli_qrm.toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks-sta CHECK_ODB=$(RESULTS)/6_final.odb \
+	  CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory checks-sim || status=1; \
+	exit $$status
+
+include checks/checks_sta.mk
