@@ -17,3 +17,7 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+
+# The area mapping leaves no buffers of its own, and timing repair before
+# placement only sizes cells against wires it cannot see, so it is skipped.
+export REMOVE_ABC_BUFFERS   = 1
