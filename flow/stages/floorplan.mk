@@ -4,13 +4,15 @@
 # ============================================================
 
 # Outline at 54% utilization of cells and SRAMs over the core, from the
-# first synthesized netlist with its flops counted as scan flops:
-#   standard cells 15,557 um2 + scan flop growth 776 um2 + SRAMs 5,618 um2
-#   = 21,951 um2, so the core needs 21,951 / 0.54 = 40,651 um2.
-#   With a 2.16 um margin and a 1.5:1 die of whole rows, the die is
-#   252.72 x 168.48 um and the core 248.40 x 164.16 um (40,777 um2, 53.8%).
-export DIE_AREA  = 0 0 252.72 168.48
-export CORE_AREA = 2.16 2.16 250.56 166.32
+# frozen synthesized netlist with its flops counted as scan flops (cell
+# footprints from the LEF):
+#   standard cells 10,377 um2 (9,685 synthesized + 692 scan growth)
+#   + SRAMs 5,618 um2 = 15,995 um2, so the core needs 15,995 / 0.54
+#   = 29,620 um2. With a 2.16 um margin, 518 rows and a 1.5:1 die, the die
+#   is 216.27 x 144.18 um and the core 211.95 x 139.86 um (29,643 um2,
+#   53.96%).
+export DIE_AREA  = 0 0 216.27 144.18
+export CORE_AREA = 2.16 2.16 214.11 142.02
 
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
