@@ -24,3 +24,8 @@ source constraints/rivoli_qrm_common.sdc
 # take no outside delay and leave the whole core cycle to the enable tree.
 set_input_delay {*}$core_clock -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode}]
+
+# Hold is not checked from scan_en and scan_mode. They are static in both
+# sign-off modes, and in the flow their mean-arrival budget would otherwise
+# draw hold buffers onto the test enables of the deepest clock gates.
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
