@@ -4,15 +4,15 @@
 # ============================================================
 
 # Outline at 54% utilization of cells and SRAMs over the core, from the
-# frozen synthesized netlist with its flops counted as scan flops (cell
-# footprints from the LEF):
-#   standard cells 10,377 um2 (9,685 synthesized + 692 scan growth)
-#   + SRAMs 5,618 um2 = 15,995 um2, so the core needs 15,995 / 0.54
-#   = 29,620 um2. With a 2.16 um margin, 518 rows and a 1.5:1 die, the die
-#   is 216.27 x 144.18 um and the core 211.95 x 139.86 um (29,643 um2,
-#   53.96%).
-export DIE_AREA  = 0 0 216.27 144.18
-export CORE_AREA = 2.16 2.16 214.11 142.02
+# frozen synthesized netlist as it stands at floorplan, with its flops
+# swapped to scan flops and the mapper's buffers removed (footprints from
+# the LEF):
+#   standard cells 10,070 um2 + SRAMs 5,618 um2 = 15,688 um2, so the core
+#   needs 15,688 / 0.54 = 29,052 um2. With a 2.16 um margin, 513 rows and
+#   a 1.5:1 die, the die is 214.272 x 142.83 um and the core
+#   209.952 x 138.51 um (29,080 um2, 53.95%).
+export DIE_AREA  = 0 0 214.272 142.83
+export CORE_AREA = 2.16 2.16 212.112 140.67
 
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
