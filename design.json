@@ -72,6 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=idle",
       "+test=cases +set=pairs +seed=1",
       "+test=cases +set=edges +seed=2",
       "+test=cases +set=extremes +seed=3",

@@ -285,28 +285,42 @@ A beat enters the requantizer's input register from the beat former and
 leaves its output register L cycles later. L counts the cycles in which
 the pipeline advances. The whole requantizer advances together, or holds
 together through its clock gates while the output buffer is full, so L
-is the same for every coefficient. L is 6, at most 13 by the
-specification. The stages are listed below.
+is the same for every coefficient. L is 5, within the limit of 13. The
+stages are listed below.
 
 =====  ==============================================================
 Stage  Work
 =====  ==============================================================
-1      c times w, source and target scale lookups, QP quotient and
-       remainder by 6
-2      Times k with rounding; R times Q partial products and tree
-3      Shift and clip to d; R times Q carry-propagate add
-4      Recode d; multiply 2 partial products and two partial trees
-5      Deadzone offset, last compression, rows shifted right by S with
-       the carry out of the dropped bits
-6      19-bit add, sign, clip, into the output register
+1      c times w rows and carry-save tree, source and target scale
+       lookups, shift amounts
+2      c times w add, times k with a row for the rounding bit and the
+       range bound, R times Q rows and tree
+3      Add, shift to d, range test and clip on the recoded digits of d,
+       R times Q add and alignment of T
+4      d times the aligned T with the deadzone offset row, tree, low 44
+       bits reduced to carry pairs
+5      High add with the low carry, clip, into the output register
 =====  ==============================================================
 
 The multipliers use radix-4 recoded partial products, a carry-save tree
 and a parallel-prefix adder (Tisserand, Algorithms and Number Systems for
-Hardware Computer Arithmetic, part 2). The output register closes the
-last logic stage, and no stage is a bare register. Stage balance is
-measured as the worst arrival at each stage's registers at SS, and the
-latest and earliest must lie within 178.6 ps (20% of 893 ps).
+Hardware Computer Arithmetic, part 2). The sign extension of the partial
+products is folded into constant bits of the rows, and the tree is told
+which bits are constant, because synthesis keeps every module apart.
+
+Three alignments keep the clip tests short. The last two bits of the
+dequantizer's shift scale k in stage 1, so that stage 3 only shifts by a
+multiple of 4. Stage 2 adds the bound of d's range to the rounded
+product, so that stage 3 tests the range as a run of zero bits, from the
+carry-save form and without waiting for the add except for the lowest
+bit of the run. Stage 3 shifts T left by 44 - S, so that the level is
+always bits 62 to 44 of the final sum and the offset always sits at
+bit 35.
+
+The output register closes the last logic stage, and no stage is a bare
+register. Stage balance is measured as the worst arrival at each stage's
+registers at SS, and the latest and earliest must lie within 178.6 ps
+(20% of 893 ps).
 
 The weight read lies ahead of the requantizer. A beat of 5 or 6
 coefficients can straddle two units and three rows, so the reader and the
@@ -442,7 +456,22 @@ placement, and no chain mixes the two clocks.
 =========================
 
 The outline is a 1.5:1 rectangle at 54% utilization, standard cells and
-macros over the core area, with the first synthesized netlist. Data flows
+macros over the core area, derived from the synthesized netlist of the
+RTL freeze as it stands at floorplan (flops swapped to scan flops, the
+mapper's buffers removed, LEF footprints). The sums are listed below.
+
+==========================================  ==============
+Item                                        Value
+==========================================  ==============
+Standard cells at floorplan                 10,070 um2
+SRAMs (seven 256 x 64, two 256 x 32)        5,618 um2
+Core needed at 54%                          29,052 um2
+Core, 513 rows of 0.27 um                   209.952 x 138.51 um
+Die, with 2.16 um margins                   214.272 x 142.83 um
+Utilization at floorplan                    53.95%
+==========================================  ==============
+
+Data flows
 west to east. The four coefficient banks stand in two facing pairs along
 the north edge of the west half, and the source weights, the two
 reciprocal SRAMs and the two QP maps in a row along the south edge. Each
@@ -467,10 +496,11 @@ registers.
 
 The first synthesis of the whole block at four lanes gave 122,084 logic
 cells (132,651 with buffers and ties), against a plan of about 50,000.
-Each lane alone is about 18,800 cells and the coefficient writer 18,600.
-Four is the least lane count that meets the throughput, so ``N_LANES``
-stays 4, the count nearest 50,000. The reduction of the lanes and the
-writer is open work.
+The flow now maps for area with LVT cells only, and the coefficient
+writer holds one macroblock of DC values, which gives 75,520 logic cells
+(about 7,800 in each lane and 11,200 in the writer). Four is the least
+lane count that meets the throughput, so ``N_LANES`` stays 4, the count
+nearest 50,000.
 
 The budget of a core stage at SS is listed below.
 

@@ -4,7 +4,8 @@
 // ============================================================
 
 module qrm_prefix_adder #(
-  parameter int WIDTH = 32
+  parameter int WIDTH      = 32,
+  parameter bit LOW_FANOUT = 1'b0
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -32,13 +33,17 @@ module qrm_prefix_adder #(
   assign generate_bits[0]  = a[WIDTH-2:0] & b[WIDTH-2:0];
   assign propagate_bits[0] = propagate[WIDTH-2:0];
 
-  // At level l every bit in the upper half of a block of 2^(l+1) bits
-  // takes the group of the lower half's top bit.
+  // Sklansky by default: at level l every bit in the upper half of a block
+  // of 2^(l+1) bits takes the group of the lower half's top bit. With
+  // LOW_FANOUT, Kogge-Stone: every bit takes the group that ends 2^l bits
+  // below it, so no node drives more than two others, for more cells.
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     for (genvar i = 0; i < WIDTH - 1; i++) begin : g_bit
-      localparam int LOWER_TOP = ((i >> (l + 1)) << (l + 1)) + (1 << l) - 1;
+      localparam int LOWER_TOP = LOW_FANOUT ? i - (1 << l)
+                                            : ((i >> (l + 1)) << (l + 1)) + (1 << l) - 1;
+      localparam bit MERGE     = LOW_FANOUT ? (i >= (1 << l)) : (((i >> l) & 1) == 1);
 
-      if (((i >> l) & 1) == 1) begin : g_merge
+      if (MERGE) begin : g_merge
         assign generate_bits[l+1][i]  = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][LOWER_TOP]);
         assign propagate_bits[l+1][i] = propagate_bits[l][i] & propagate_bits[l][LOWER_TOP];
       end else begin : g_keep

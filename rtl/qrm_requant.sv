@@ -32,7 +32,7 @@ module qrm_requant #(
 );
 
   // stages from the input register to the output register
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 5;
 
   // ==========================================================
   // Beat control and sideband
@@ -85,30 +85,56 @@ module qrm_requant #(
     qt       <= in_qt;
   end
 
+  // QP' / 6 and QP' % 6 of both QPs, and the left shift 15 - (S - 29) of
+  // the target factor, which is 12 - qt / 6 + tb_size
+  typedef logic [6:0] qp_split_t [128];
+
+  function automatic qp_split_t qp_split_table();
+    qp_split_t table_value;
+    for (int qp = 0; qp < 128; qp++) begin
+      table_value[qp] = {4'(qp / 6), 3'(qp % 6)};
+    end
+    return table_value;
+  endfunction
+
+  localparam qp_split_t QP_SPLIT = qp_split_table();
+
+  logic [3:0] source_quotient;
+  logic [2:0] source_remainder;
+  logic [3:0] target_quotient;
+  logic [2:0] target_remainder;
+  logic [3:0] factor_shift;
+
+  assign {source_quotient, source_remainder} = QP_SPLIT[{1'b0, qs}];
+  assign {target_quotient, target_remainder} = QP_SPLIT[qt];
+  assign factor_shift                        = 4'd12 - target_quotient + {2'b00, tb_size};
+
   // ==========================================================
   // Lanes
   // ==========================================================
 
   for (genvar i = 0; i < N_LANES; i++) begin : g_lane
     qrm_lane u_lane (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .advance   (advance),
-      .in_live   (in_valid & in_active[i]),
-      .in_coef   (in_coef[16*i +: 16]),
-      .in_weight (in_weight[8*i +: 8]),
-      .in_recip  (in_recip[16*i +: 16]),
-      .in_class  (in_class[3*i +: 3]),
-      .in_dc     (in_dc[i]),
-      .src_hevc  (src_hevc),
-      .chroma    (chroma),
-      .tb_size   (tb_size),
-      .intra     (intra),
-      .qs        (qs),
-      .qt        (qt),
-      .out_live  (out_active[i]),
-      .out_level (out_level[16*i +: 16])
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .advance          (advance),
+      .in_live          (in_valid & in_active[i]),
+      .in_coef          (in_coef[16*i +: 16]),
+      .in_weight        (in_weight[8*i +: 8]),
+      .in_recip         (in_recip[16*i +: 16]),
+      .in_class         (in_class[3*i +: 3]),
+      .in_dc            (in_dc[i]),
+      .src_hevc         (src_hevc),
+      .chroma           (chroma),
+      .tb_size          (tb_size),
+      .intra            (intra),
+      .source_quotient  (source_quotient),
+      .source_remainder (source_remainder),
+      .target_remainder (target_remainder),
+      .factor_shift     (factor_shift),
+      .out_live         (out_active[i]),
+      .out_level        (out_level[16*i +: 16])
     );
   end
 

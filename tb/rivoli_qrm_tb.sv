@@ -14,6 +14,7 @@ module rivoli_qrm_tb;
   localparam int RUN_POLLS       = 40;
   localparam int RATE_GOAL       = 2670;
   localparam int QPMAP_CRAWL     = 95;
+  localparam int IDLE_CYCLES     = 2000;
 
   // ============================================================
   // Clocks
@@ -1376,6 +1377,38 @@ module rivoli_qrm_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Idle after configuration
+  // ------------------------------------------------------------
+
+  // The workload's configuration is written and the clocks run on with
+  // no stream or AXI traffic, for the idle power window.
+  task automatic test_idle();
+    name_list_t  names;
+    logic [31:0] status;
+    longint      idle_start;
+
+    names = run_cases("workload");
+    group_begin("idle after configuration");
+    prepare_picture(names[0]);
+    status = STATUS_BUSY;
+    for (int poll = 0; poll < RUN_POLLS && status != 0; poll++)
+      read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %h after the configuration of %s", status, case_name));
+
+    idle_start = cycle;
+    repeat (IDLE_CYCLES)
+      @(negedge clk);
+    $display("FIGURE idle_start_ns %0d", (idle_start * period_ps) / 1000);
+    $display("FIGURE idle_end_ns %0d", (cycle * period_ps) / 1000);
+
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %h after %0d idle cycles", status, IDLE_CYCLES));
+    group_end($sformatf("%0d cycles", IDLE_CYCLES));
+  endtask
+
+  // ------------------------------------------------------------
   // Case sets under random traffic
   // ------------------------------------------------------------
 
@@ -2038,6 +2071,7 @@ module rivoli_qrm_tb;
 
     case (test)
       "workload":    test_workload();
+      "idle":        test_idle();
       "cases":       test_cases(set);
       "core_reset":  test_core_reset();
       "axi_reset":   test_axi_reset();

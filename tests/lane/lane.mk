@@ -8,8 +8,6 @@ PROJECT_DIR ?= $(abspath $(LANE_DIR)/../..)
 LANE_BUILD  ?= $(PROJECT_DIR)/build/lane
 LANE_SEEDS  ?= 1 2 3
 LANE_COUNTS ?= 4 5 6
-LANE_VT     ?= LVT SLVT
-LANE_ABC_DELAY ?= 893
 
 LANE_RTL := $(addprefix $(PROJECT_DIR)/rtl/, qrm_clock_gate.sv qrm_booth_recoder.sv \
               qrm_partial_products.sv qrm_csa_tree.sv qrm_prefix_adder.sv qrm_lane.sv qrm_requant.sv)
@@ -56,7 +54,6 @@ lane-test: $(foreach n,$(LANE_COUNTS),$(LANE_BUILD)/vectors_$(n).txt $(LANE_BUIL
 
 lane-timing: $(LANE_RTL) $(LANE_DIR)/lane_synth.tcl $(LANE_DIR)/lane_timing.tcl
 	mkdir -p $(LANE_BUILD)
-	PROJECT_DIR=$(PROJECT_DIR) LANE_BUILD=$(LANE_BUILD) LANE_VT="$(LANE_VT)" LANE_COUNT=4 LANE_ABC_DELAY=$(LANE_ABC_DELAY) \
+	PROJECT_DIR=$(PROJECT_DIR) LANE_BUILD=$(LANE_BUILD) LANE_COUNT=4 \
 	  yosys -q -l $(LANE_BUILD)/synth.log -c $(LANE_DIR)/lane_synth.tcl
-	LANE_BUILD=$(LANE_BUILD) LANE_VT="$(LANE_VT)" \
-	  LANE_REPAIR_TIMING=1 openroad -no_init -exit -threads 4 $(LANE_DIR)/lane_timing.tcl | tee $(LANE_BUILD)/timing.log
+	LANE_BUILD=$(LANE_BUILD) openroad -no_init -exit -threads 4 $(LANE_DIR)/lane_timing.tcl | tee $(LANE_BUILD)/timing.log

@@ -5,33 +5,35 @@
 
 yosys -import
 
-set project  $::env(PROJECT_DIR)
-set output   $::env(LANE_BUILD)
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set vt_list  [split $::env(LANE_VT) " "]
-set lanes    $::env(LANE_COUNT)
+set project $::env(PROJECT_DIR)
+set output  $::env(LANE_BUILD)
+set lanes   $::env(LANE_COUNT)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # ------------------------------------------------------------
 # Libraries, SS corner
 # ------------------------------------------------------------
 
+# Logic maps to LVT only, as in the flow. The RVT sequential library is
+# read for the clock gate that the wrapper names.
 set libs {}
-foreach vt $vt_list {
-  lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+foreach group {SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz
+               OA_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
+               SEQ_LVT_SS_nldm_220123.lib} {
+  lappend libs $lib_dir/asap7sc7p5t_$group
 }
-set flop_lib $lib_dir/asap7sc7p5t_SEQ_[lindex $vt_list 0]_SS_nldm_220123.lib
 set gate_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 set lib_args {}
-foreach lib [concat $libs [list $flop_lib]] {
+foreach lib $libs {
   lappend lib_args -liberty $lib
 }
-set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*}
+set dont_use {}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL} {
+  lappend dont_use -dont_use $cell
+}
 
-foreach lib [concat $libs [list $flop_lib $gate_lib]] {
+foreach lib [concat $libs [list $gate_lib]] {
   read_liberty -lib $lib
 }
 
@@ -48,13 +50,15 @@ read_slang {*}$sources --top qrm_requant -G N_LANES=$lanes --keep-hierarchy --ig
 hierarchy -check -top qrm_requant
 
 # ------------------------------------------------------------
-# Synthesis, lanes kept as modules
+# Synthesis, every module kept as in the flow
 # ------------------------------------------------------------
 
+set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
 synth -run :fine
-setattr -mod -set keep_hierarchy 1 qrm_lane* qrm_clock_gate*
-synth -flatten -run coarse:fine -noabc
-synth -top qrm_requant -run fine: -noabc
+setattr -mod -set keep_hierarchy 1 *
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top qrm_requant -run fine: {*}$synth_args
 chformal -remove
 yosys rename -wire
 opt -purge
@@ -62,11 +66,10 @@ opt -purge
 dfflibmap {*}$lib_args {*}$dont_use
 opt
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use -D $::env(LANE_ABC_DELAY)
+abc -script $project/flow/scripts/abc_area.script {*}$lib_args {*}$dont_use
 splitnets
 opt_clean -purge
-set tag [dict get {LVT L RVT R SLVT SL} [lindex $vt_list 0]]
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 
 tee -o $output/synth_stat.txt stat {*}$lib_args
 write_verilog -noattr -noexpr -nohex -nodec $output/qrm_requant.v

@@ -6,22 +6,21 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set output   $::env(LANE_BUILD)
-set vt_list  [lsort -unique [concat [split $::env(LANE_VT) " "] RVT]]
 
 # ------------------------------------------------------------
 # Libraries and netlist
 # ------------------------------------------------------------
 
+# LVT only, and the RVT clock gate of the wrapper
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_list {
-  set tag [dict get {LVT L RVT R SLVT SL} $vt]
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach group {SIMPLE AO OA} {
+  read_liberty $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_211120.lib.gz
 }
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_verilog $output/qrm_requant.v
 link_design qrm_requant
 
@@ -34,42 +33,45 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 4 [all_outputs]
 
-# Without placement there is no wire load. Fanout and slew are repaired
-# so that the shared registers see buffer trees as they will after placement.
+# Without placement there is no wire load and no buffering of wide nets.
+# On the placed block the logic-bound stages have come out 12 to 30% later
+# than these arrivals, and stages bound by wide nets up to 13% earlier.
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 repair_design
-if {[info exists ::env(LANE_REPAIR_TIMING)]} {
-  repair_timing -setup
-}
 
 # ------------------------------------------------------------
 # Stage table
 # ------------------------------------------------------------
 
 # A register belongs to stage k when its signal name ends in _k. The output
-# register is stage 6.
+# register closes the last stage.
 proc stage_of {name} {
   regsub {\$.*} [lindex [split $name /] end] {} base
   if {[regexp {^out_level} $base]} {
-    return 6
+    return last
   }
-  if {[regexp {_([0-6])(\[[0-9]+\])?$} $base -> stage]} {
-    return $stage
+  if {[regexp {_([0-9]+)(\[[0-9]+\])?$} $base -> stage]} {
+    return [scan $stage %d]
   }
   return -1
 }
 
 set worst [dict create]
 set where [dict create]
+set last  0
 foreach pin [get_pins -hierarchical */D] {
   set name  [get_full_name [get_cells -of_objects $pin]]
   set stage [stage_of $name]
-  if {$stage < 1} {
+  if {$stage eq "last"} {
+    set stage output
+  } elseif {$stage < 1} {
     continue
+  } else {
+    set last [expr {max($last, $stage)}]
   }
   set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   if {![dict exists $worst $stage] || $arrival > [dict get $worst $stage]} {
@@ -77,6 +79,11 @@ foreach pin [get_pins -hierarchical */D] {
     dict set where $stage $name
   }
 }
+set latency [expr {$last + 1}]
+dict set worst $latency [dict get $worst output]
+dict set where $latency [dict get $where output]
+dict unset worst output
+dict unset where output
 
 set report [open $output/stage_arrivals.txt w]
 set late  0

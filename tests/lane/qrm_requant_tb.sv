@@ -10,7 +10,7 @@ module qrm_requant_tb #(
   parameter int SIDE_WIDTH = 40
 );
 
-  localparam int LATENCY  = 6;
+  localparam int LATENCY   = 5;
   localparam int MAX_BEATS = 40000;
 
   // ==========================================================

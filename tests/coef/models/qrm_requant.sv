@@ -32,7 +32,7 @@ module qrm_requant #(
   output logic [16*N_LANES-1:0]   out_level,
   output logic [SIDE_WIDTH-1:0]   out_side
 );
-  localparam int L = 6;
+  localparam int L = 5;
   logic                  valid [L+1];
   logic [N_LANES-1:0]    active [L+1];
   logic [16*N_LANES-1:0] level [L+1];
