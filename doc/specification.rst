@@ -463,12 +463,12 @@ mapper's buffers removed, LEF footprints). The sums are listed below.
 ==========================================  ==============
 Item                                        Value
 ==========================================  ==============
-Standard cells at floorplan                 10,070 um2
+Standard cells at floorplan                 9,494 um2
 SRAMs (seven 256 x 64, two 256 x 32)        5,618 um2
-Core needed at 54%                          29,052 um2
-Core, 513 rows of 0.27 um                   209.952 x 138.51 um
-Die, with 2.16 um margins                   214.272 x 142.83 um
-Utilization at floorplan                    53.95%
+Core needed at 54%                          27,985 um2
+Core, 503 rows of 0.27 um                   205.848 x 135.81 um
+Die, with 2.16 um margins                   210.168 x 140.13 um
+Utilization at floorplan                    54.06%
 ==========================================  ==============
 
 Data flows
@@ -497,8 +497,9 @@ registers.
 The first synthesis of the whole block at four lanes gave 122,084 logic
 cells (132,651 with buffers and ties), against a plan of about 50,000.
 The flow now maps for area with LVT cells only, and the coefficient
-writer holds one macroblock of DC values, which gives 75,520 logic cells
-(about 7,800 in each lane and 11,200 in the writer). Four is the least
+writer holds one macroblock of DC values, and the lanes are cut for that
+mapping, which gives 71,241 logic cells (about 6,700 in each lane and
+11,200 in the writer). Four is the least
 lane count that meets the throughput, so ``N_LANES`` stays 4, the count
 nearest 50,000.
 

@@ -7,12 +7,12 @@
 # frozen synthesized netlist as it stands at floorplan, with its flops
 # swapped to scan flops and the mapper's buffers removed (footprints from
 # the LEF):
-#   standard cells 10,070 um2 + SRAMs 5,618 um2 = 15,688 um2, so the core
-#   needs 15,688 / 0.54 = 29,052 um2. With a 2.16 um margin, 513 rows and
-#   a 1.5:1 die, the die is 214.272 x 142.83 um and the core
-#   209.952 x 138.51 um (29,080 um2, 53.95%).
-export DIE_AREA  = 0 0 214.272 142.83
-export CORE_AREA = 2.16 2.16 212.112 140.67
+#   standard cells 9,494 um2 + SRAMs 5,618 um2 = 15,112 um2, so the core
+#   needs 15,112 / 0.54 = 27,985 um2. With a 2.16 um margin, 503 rows and
+#   a 1.5:1 die, the die is 210.168 x 140.13 um and the core
+#   205.848 x 135.81 um (27,956 um2, 54.06%).
+export DIE_AREA  = 0 0 210.168 140.13
+export CORE_AREA = 2.16 2.16 208.008 137.97
 
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
