@@ -9,8 +9,9 @@ Runs table
 
 Every run of the flow that decided something is listed below, failed ones
 too. Times are at SS with 5% derates and 27 ps of setup uncertainty, with
-wires estimated from placement and ideal clocks, since no run has reached
-the clock tree yet. Area is the synthesized cell area with the SRAMs.
+wires estimated from placement (from global routing at that stage), ideal
+clocks before the tree and propagated clocks after it. Hold is the worst
+of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +56,43 @@ the clock tree yet. Area is the synthesized cell area with the SRAMs.
      - not run
      - 21,085 plus 2 buffers and 116 resized cells
      - first-placement.rst
+   * - syn-area
+     - 8189408 with area mapping (not committed as such)
+     - Detailed placement
+     - -406
+     - -543,252
+     - not run
+     - not run
+     - not run
+     - 15,694 plus 5,618
+     - area-mapping.rst
+   * - syn-area-l
+     - 8189408 with an intermediate writer
+     - Detailed placement
+     - -118
+     - -18,699
+     - not run
+     - not run
+     - not run
+     - 15,188 plus 5,618
+     - area-mapping.rst
+   * - trial
+     - syn-area-l netlist, flow of aa1db8c
+     - Global route (detailed route stopped after its first pass: 21,470 violations, 29 GB)
+     - -30.8
+     - -33
+     - -49.1 after the tree
+     - 0
+     - not finished
+     - 15,188 plus 5,618
+     - area-mapping.rst
+   * - run1
+     - b7f80a7
+     - Global route
+     - -0.5
+     - -1.9
+     - +8.3
+     - 0
+     - not run
+     - 15,188 plus 5,618
+     - run1.rst

@@ -9,42 +9,47 @@ requantizer lanes.
 
 ![Placed layout](runs/images/placed.png)
 
-The picture shows the block after global placement in the CI run of
-commit a2a1669, coloured by unit: the
-four lanes in red, the coefficient writer, reader, queue and beat former in
-blues, the QP path in green, the configuration in orange, and the SRAMs in
-grey along the north and south edges of the west half.
+The picture shows the block after detailed placement, setup repair and
+cloning in run run1 on commit b7f80a7 (the RTL before the freeze), coloured by unit: the four lanes in
+red, the coefficient writer, reader, queue and beat former in blues, the
+QP path in green, the configuration in orange, and the SRAMs in grey along
+the north and south edges of the west half.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench
-and the flow through global placement are in place; clock tree, routing, GDS
-and the full sign-off run are open. Figures below name the commit and run that made them. RTL freeze has
-not been declared.
+The block is **not signed off**. RTL freeze is declared at commit f01cda7
+(its RTL is that of 97d4ca0): the outline is derived from its synthesized
+netlist, and any later RTL change needs a reason from a report, a review
+or a failing test. Run run2 on that commit has passed placement, setup
+repair and cloning and was in the clock tree stage when this commit was
+made. Run run1, on the RTL before the last lane re-cut (b7f80a7), reached
+global routing with setup and hold nearly met. Detailed routing, the ECO
+stage, GDS, `make signoff` and the project's own checks on the routed
+block are open. Figures below name the commit and run that made them.
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
-measured figure. "place-2" is the flow run through detailed placement on
-RTL commit dc3a5d6 (runs/first-placement.rst), and "bench" is the
-sign-off command's bench run on commit a2a1669.
+measured figure. run2 is the flow on the frozen commit f01cda7, run1 the
+flow on commit b7f80a7 (runs/run1.rst), and "bench" the sign-off
+command's bench run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off; -45 ps after placement | -61 ps after placement; +0.01 ps after setup repair on the placed database; no clock tree yet | place-2, place-2r |
-| Hold at SS and FF, 8 ps | >= 0 | not run | |
-| Throughput | >= 2670 coefficients per 1000 cycles | 3789 at N = 4 (3427 at 5, 3829 at 6) | bench workload; tests/lanes/run.sh |
-| Requantizer latency | identical, <= 13 cycles | L = 6 on every beat (assertion in every bench run) | bench |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass; 99.0% lines, 98.6% branches; mutants 29 of 30 and 19 of 20 | signoff --only on a2a1669 |
-| Stage balance of the lanes | spread < 178.6 ps at SS | 144 ps in a trial synthesis of the lanes alone; not measured on the routed block | lane trial |
-| Fanout of flops feeding the lanes | <= 24 after cloning | not measured; cloning not written | |
-| SLVT share | <= 25% of cells | 0.2% after placement | place-2 |
-| Flops behind clock gates | >= 90% | 99.4% (10,659 of 10,727) | place-2 |
-| Idle standard-cell power | <= 15% of workload power | not measured | |
-| Outline | 1.5:1 at 54% | die 252.72 x 168.48 um, 53.87% at floorplan | place-2 |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | place-2 |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | -0.5 ps at global route (TNS -1.9 ps); +0.59 ps after placement on the frozen RTL | run1; run2 |
+| Hold at SS and FF, 8 ps | >= 0 | +8.3 ps at global route, with 9,032 hold buffers | run1 |
+| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 (3428 at 5, 3830 at 6) | bench on 97d4ca0; tests/lanes/run.sh |
+| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | bench on 97d4ca0 |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass in CI on the landed commit (see `issues ci`) | CI |
+| Stage balance of the lanes | spread < 178.6 ps at SS | 95 ps on a placement of the frozen lane; 216 ps on the old lane | checks/stage_balance.tcl |
+| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (25 lane-feeding flops, none over) after placement | run2 |
+| SLVT share | <= 25% of cells | 0.17% on the old placed netlist | checks/cell_mix.tcl |
+| Flops behind clock gates | >= 90% | 99.37% on the old placed netlist | checks/cell_mix.tcl |
+| Idle standard-cell power | <= 15% of workload power | not measured on the final netlist | |
+| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um, 54.06% at floorplan | run2 |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | run2 |
 | Static IR drop | <= 3% per rail | not measured | |
-| Size | about 50,000 cells | 122,084 logic cells at N = 4 | place-2 synthesis |
+| Size | about 50,000 cells (ceiling 100,000) | 71,241 logic cells at N = 4 | run2 synthesis |
 
 Every open item stands in signoff/pending with its figure. The block is
 flat, with no hardened partition, so sign-off's own timing is the flat
@@ -55,14 +60,17 @@ timing and no separate flat-timing script is needed.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the placed-design check with its failing-input test |
-| `make synth`, `make floorplan`, `make place` | Flow stages under `build/orfs`, each restarted only when its inputs change |
-| `make placed-timing` | Setup repair on the placed database, with its report in `build/orfs/placed_timing.txt` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed block in `build/handoff` |
+| `make signoff` | Rebuilds everything, runs `signoff run signoff/rivoli_qrm.toml` in both modes and the project's own checks |
+| `make checks-sta`, `make checks-sta-test` | Stage balance, lane fanout, SLVT share, gated flops, clock tree and utilization on a database, and their failing-input tests |
 | `make image` | Redraws the layout picture from the global placement |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
 
 `build/` may be a link to a folder outside the checkout; it is never
-committed.
+committed. A full run to GDS needs about 32 GB of memory in detailed
+routing with six threads.
 
 ## Tools
 
