@@ -96,3 +96,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - not run
      - 15,188 plus 5,618
      - run1.rst
+   * - run2
+     - f01cda7 (RTL freeze)
+     - Clock tree, then global route (running)
+     - -19.9 after the tree
+     - -73.5
+     - +4.0
+     - not read
+     - not run
+     - 14,686 plus 5,618
+     - run2.rst

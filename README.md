@@ -30,21 +30,22 @@ block are open. Figures below name the commit and run that made them.
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
-measured figure. run2 is the flow on the frozen commit f01cda7, run1 the
+measured figure. run2 is the flow on the frozen commit f01cda7
+(runs/run2.rst), run1 the
 flow on commit b7f80a7 (runs/run1.rst), and "bench" the sign-off
 command's bench run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | -0.5 ps at global route (TNS -1.9 ps); +0.59 ps after placement on the frozen RTL | run1; run2 |
-| Hold at SS and FF, 8 ps | >= 0 | +8.3 ps at global route, with 9,032 hold buffers | run1 |
-| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 (3428 at 5, 3830 at 6) | bench on 97d4ca0; tests/lanes/run.sh |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | frozen RTL: +0.59 ps after placement, -19.9 ps after the tree (TNS -73.5 ps); RTL before the freeze: -0.5 ps at global route | run2; run1 |
+| Hold at SS and FF, 8 ps | >= 0 | +4.0 ps after the tree, with 9,703 hold buffers; +8.3 ps at global route in run1 | run2; run1 |
+| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 (3428 at 5, 3830 at 6) | CI run of f3e714a; tests/lanes/run.sh on 97d4ca0 |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | bench on 97d4ca0 |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass in CI on the landed commit (see `issues ci`) | CI |
-| Stage balance of the lanes | spread < 178.6 ps at SS | 95 ps on a placement of the frozen lane; 216 ps on the old lane | checks/stage_balance.tcl |
-| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (25 lane-feeding flops, none over) after placement | run2 |
-| SLVT share | <= 25% of cells | 0.17% on the old placed netlist | checks/cell_mix.tcl |
-| Flops behind clock gates | >= 90% | 99.37% on the old placed netlist | checks/cell_mix.tcl |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 27 of 30 and 19 of 20 (survivors listed in signoff/pending) | CI run of f3e714a |
+| Stage balance of the lanes | spread < 178.6 ps at SS | 79.3 ps after placement (stages 678 to 758 ps); 216 ps on the old lane | run2, checks/stage_balance.tcl |
+| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (25 lane-feeding flops, none over) after placement | run2, checks/lane_fanout.tcl |
+| SLVT share | <= 25% of cells | 0.05% after placement | run2, checks/cell_mix.tcl |
+| Flops behind clock gates | >= 90% | 99.23% (9,061 of 9,131) after placement | run2, checks/cell_mix.tcl |
 | Idle standard-cell power | <= 15% of workload power | not measured on the final netlist | |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um, 54.06% at floorplan | run2 |
 | Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | run2 |
