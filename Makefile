@@ -186,7 +186,9 @@ signoff: handoff
 	signoff run signoff/rivoli_qrm.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks-sta CHECK_ODB=$(RESULTS)/6_final.odb \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory checks-sim || status=1; \
+	$(MAKE) --no-print-directory checks-sim SIM_ODB=$(RESULTS)/6_final.odb \
+	  SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 include checks/checks_sta.mk
+include checks/checks_sim.mk

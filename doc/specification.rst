@@ -491,6 +491,12 @@ clocked. SRAM clock pins hang on the register tree. A scripted step after
 the tree balances the s_axi_aclk tree to the clk tree at the crossing
 registers.
 
+Idle power is the standard-cell power at TT, clock tree included, of the
+bench's idle run (configuration written, then both clocks running with no
+stream or AXI traffic), against the standard-cell power of the workload
+run between its start and end figures. The SRAMs are left out of both.
+It must stay within 15%.
+
 7. Size and timing budget
 =========================
 

@@ -83,3 +83,5 @@ reason = "every access is a whole word, so the byte-address bits are ignored"
 
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -46,7 +46,7 @@ command's bench run.
 | Fanout of flops feeding the lanes | <= 24 after cloning | 24 (25 lane-feeding flops, none over) after placement | run2, checks/lane_fanout.tcl |
 | SLVT share | <= 25% of cells | 0.05% after placement | run2, checks/cell_mix.tcl |
 | Flops behind clock gates | >= 90% | 99.23% (9,061 of 9,131) after placement | run2, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | not measured on the final netlist | |
+| Idle standard-cell power | <= 15% of workload power | 1.61% at TT on the pre-freeze placed netlist, without clock tree or SPEF; not yet on the final netlist | checks/idle_power |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um, 54.06% at floorplan | run2 |
 | Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | run2 |
 | Static IR drop | <= 3% per rail | not measured | |
@@ -65,6 +65,7 @@ timing and no separate flat-timing script is needed.
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed block in `build/handoff` |
 | `make signoff` | Rebuilds everything, runs `signoff run signoff/rivoli_qrm.toml` in both modes and the project's own checks |
 | `make checks-sta`, `make checks-sta-test` | Stage balance, lane fanout, SLVT share, gated flops, clock tree and utilization on a database, and their failing-input tests |
+| `make checks-sim`, `make checks-sim-test` | Scan shift through every chain, the four-state reset check and the idle power ratio on a gate-level netlist, and their failing-input tests |
 | `make image` | Redraws the layout picture from the global placement |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
