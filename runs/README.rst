@@ -98,11 +98,11 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - run1.rst
    * - run2
      - f01cda7 (RTL freeze)
-     - Clock tree, then global route (running)
-     - -19.9 after the tree
-     - -73.5
-     - +4.0
-     - not read
+     - Global route (detailed route running)
+     - +0.07
+     - 0
+     - +9.9
+     - 0
      - not run
      - 14,686 plus 5,618
      - run2.rst

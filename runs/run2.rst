@@ -39,20 +39,28 @@ Stage  Worst ps   Endpoint
 5      753.2      lane 1 out_level, from pair_propagate_4
 =====  =========  ===========================================
 
-The figures at each stage are listed below. The run was in global
-routing when this record was written.
+The figures at each stage are listed below. Detailed routing had just
+started when this record was written.
 
-========================  ================  ==============
-Figure                    after placement   after the tree
-========================  ================  ==============
-WNS at SS (ps)            -38.4, repaired   -19.9
+========================  ================  ==============  ============
+Figure                    after placement   after the tree  global route
+========================  ================  ==============  ============
+WNS at SS (ps)            -38.4, repaired   -19.9           +0.07
                           to +0.59
-TNS at SS (ps)            -2,758, repaired  -73.5
+TNS at SS (ps)            -2,758, repaired  -73.5           0
                           to 0
-Worst hold (ps)           not timed         +4.0
-Hold buffers              0                 9,703
-AXI tree at crossings     not built         525.2 against 540.9 ps
-========================  ================  ==============
+Worst hold (ps)           not timed         +4.0            +9.9
+Hold buffers              0                 9,703           9,703 or more
+AXI tree at crossings     not built         525.2 against   not read
+                                            540.9 ps
+Overflow                  not run           not run         0
+========================  ================  ==============  ============
+
+Global routing used 18.77% of the tracks, again with M2 at 41.2%, M3 at
+27.4% and M4 at 24.6%, against 3.4%, 8.3% and 0.08% on M5, M6 and M7::
+
+    clk period_min = 892.93 fmax = 1119.90
+    s_axi_aclk period_min = 1112.30 fmax = 899.04
 
 The SRAM read paths were not reported separately: the report script
 crashed OpenSTA on this database (signal 11) and was not fixed. The

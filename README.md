@@ -21,9 +21,10 @@ The block is **not signed off**. RTL freeze is declared at commit f01cda7
 (its RTL is that of 97d4ca0): the outline is derived from its synthesized
 netlist, and any later RTL change needs a reason from a report, a review
 or a failing test. Run run2 on that commit has passed placement, setup
-repair and cloning and was in the clock tree stage when this commit was
-made. Run run1, on the RTL before the last lane re-cut (b7f80a7), reached
-global routing with setup and hold nearly met. Detailed routing, the ECO
+repair, cloning, the clock tree and global routing, where setup and hold
+are met (+0.07 ps and +9.9 ps at SS and FF, no overflow). Run run1, on
+the RTL before the last lane re-cut (b7f80a7), reached global routing
+too. Detailed routing, the ECO
 stage, GDS, `make signoff` and the project's own checks on the routed
 block are open. Figures below name the commit and run that made them.
 
@@ -37,8 +38,8 @@ command's bench run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | frozen RTL: +0.59 ps after placement, -19.9 ps after the tree (TNS -73.5 ps); RTL before the freeze: -0.5 ps at global route | run2; run1 |
-| Hold at SS and FF, 8 ps | >= 0 | +4.0 ps after the tree, with 9,703 hold buffers; +8.3 ps at global route in run1 | run2; run1 |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +0.07 ps at global route (TNS 0); +0.59 ps after placement, -19.9 ps after the tree | run2 |
+| Hold at SS and FF, 8 ps | >= 0 | +9.9 ps at global route, with 9,703 hold buffers from the tree stage | run2 |
 | Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 (3428 at 5, 3830 at 6) | CI run of f3e714a; tests/lanes/run.sh on 97d4ca0 |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | bench on 97d4ca0 |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 27 of 30 and 19 of 20 (survivors listed in signoff/pending) | CI run of f3e714a |
