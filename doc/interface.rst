@@ -47,7 +47,7 @@ qpmap_ready        out    1           Word accepted when valid and ready are bot
 qpmap_data         in     32          QP'Y in 5:0, QP'Cb in 11:6, QP'Cr in 17:12,
                                       upper bits 0
 qpmap_unit         in     8           z-index of the luma unit in the CTB
-qpmap_last         in     1           Last word of the CTB
+qpmap_last         in     1           Last word of the CTB, not read
 =================  =====  ==========  ===============================================
 
 The output streams are listed below.
@@ -91,7 +91,7 @@ rst_n              in     1           Core reset, low active
 s_axi_aclk         in     1           AXI4-Lite clock, clk divided by two
 s_axi_aresetn      in     1           AXI4-Lite reset, low active
 scan_en            in     1           Scan shift enable, 0 in func
-scan_mode          in     1           Scan mode, 0 in func
+scan_mode          in     1           Scan mode, 0 in func, not read
 scan_in            in     16          Chain inputs
 scan_out           out    16          Chain outputs, 0 until the chains are stitched
 =================  =====  ==========  ===============================================
@@ -136,7 +136,9 @@ canonical order.
 ----------
 
 One word is sent for each in-picture luma unit of a CTB, in z-order,
-with qpmap_last on the CTB's last word. The two streams are independent
+with qpmap_last on the CTB's last word. The block finds the last word
+from qpmap_unit and the picture size registers, so qpmap_last is not
+read. The two streams are independent
 and each must be able to advance while the other waits, since the block
 may hold either ready low until the other stream has delivered data.
 

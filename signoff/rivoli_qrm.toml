@@ -7,9 +7,16 @@ include = "signoff/rivoli_qrm.limits.toml"
 design  = "design.json"
 patience = 4
 
+# s_axi_aclk is clk divided by two outside the block, in a fixed phase
+related_clocks = [["clk", "s_axi_aclk"]]
+
+# an earlier database can be judged while working: -D stage=5_1_grt
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/orfs/results/asap7/rivoli_qrm/base/1_2_yosys.v"
-odb   = "build/orfs/results/asap7/rivoli_qrm/base/6_final.odb"
+odb   = "build/orfs/results/asap7/rivoli_qrm/base/$stage.odb"
 gds   = "build/orfs/results/asap7/rivoli_qrm/base/6_final.gds"
 
 # --------------------------------------------------------------
@@ -76,6 +83,40 @@ reason = "the slave serves every protection level alike, so the AXI4-Lite protec
 what   = "unread_input"
 names  = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
 reason = "every access is a whole word, so the byte-address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["qpmap_data[18]", "qpmap_data[19]", "qpmap_data[20]", "qpmap_data[21]", "qpmap_data[22]", "qpmap_data[23]", "qpmap_data[24]", "qpmap_data[25]", "qpmap_data[26]", "qpmap_data[27]", "qpmap_data[28]", "qpmap_data[29]", "qpmap_data[30]", "qpmap_data[31]"]
+reason = "the QP-map word carries three 6-bit QPs in bits 17:0, and its upper bits are reserved"
+
+[[allow]]
+what   = "unread_input"
+names  = ["qpmap_last"]
+reason = "the QP path finds each CTB's last word from qpmap_unit and the picture size registers, so the framing bit is redundant"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "shift needs only scan_en, and no reset or clock is bypassed in test, so scan_mode is an input for the tester alone"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dqp_qp[6]"]
+reason = "a group's QP'Y is a mean of map QPs from 0 to 63, so the top bit of the 7-bit field is always 0"
+
+# --------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "core reset, released through a two-stage synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axi_aresetn"]
+reason = "AXI4-Lite reset, released through a two-stage synchronizer in each clock"
 
 # --------------------------------------------------------------
 # Power

@@ -7,8 +7,11 @@
 # with ODB and OUT_ODB in the environment. The flow sources hooks inside a
 # proc, so everything lives in a namespace.
 
+# A flop and its clones form one piece of its scan chain, and each drives
+# the next one's scan input, so a cluster leaves room for that load.
 namespace eval lane_clone {
-  variable load_limit 24
+  variable load_limit    24
+  variable cluster_limit 23
   variable passes     4
   variable touched    {}
 }
@@ -206,9 +209,9 @@ proc lane_clone::centroid {leaves} {
 # Splits leaves into equal parts of at most the limit, by halving along the
 # longer side of their bounding box.
 proc lane_clone::bisect {leaves} {
-  variable load_limit
+  variable cluster_limit
   set count [llength $leaves]
-  set parts [expr {($count + $load_limit - 1) / $load_limit}]
+  set parts [expr {($count + $cluster_limit - 1) / $cluster_limit}]
   if {$parts <= 1} {
     return [list $leaves]
   }
@@ -226,58 +229,53 @@ proc lane_clone::bisect {leaves} {
 
 # Clusters of at most the limit. Each lane's loads are split on their own,
 # so that a clone serves one lane, and neighbouring small groups are then
-# joined while they fit. Scan inputs stay with the original flop, as the
-# first cluster returned.
+# joined while they fit. The cluster nearest the original comes first.
+# Scan inputs are left out, since they move to the end of the clones.
 proc lane_clone::clusters {inst leaves} {
-  variable load_limit
+  variable cluster_limit
   set groups [dict create]
-  set fixed {}
   foreach leaf $leaves {
     lassign $leaf pin parity
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      continue
+    }
     lassign [leaf_point $pin] x y
     set entry [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $x $y $pin $parity]
-    if {[[$pin getMTerm] getName] in {SI SE}} {
-      lappend fixed $entry
-    } else {
-      dict lappend groups [lane_of [[$pin getInst] getName]] $entry
-    }
+    dict lappend groups [lane_of [[$pin getInst] getName]] $entry
   }
 
   set units {}
-  if {[llength $fixed]} {
-    lappend units [list 1 $fixed]
-  }
   foreach group [lsort -integer [dict keys $groups]] {
     foreach part [bisect [dict get $groups $group]] {
-      lappend units [list 0 $part]
+      lappend units $part
     }
   }
 
   # join neighbours in the order of their centres, south to north
   set ordered {}
   foreach unit $units {
-    lassign [centroid [lindex $unit 1]] x y
-    lappend ordered [list $y $x {*}$unit]
+    lassign [centroid $unit] x y
+    lappend ordered [list $y $x $unit]
   }
   set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]
   set joined {}
   set current {}
   foreach unit $ordered {
-    lassign $unit y x keep part
-    if {[llength $current] && [llength [lindex $current 1]] + [llength $part] <= $load_limit} {
-      set current [list [expr {[lindex $current 0] || $keep}] [concat [lindex $current 1] $part]]
+    set part [lindex $unit 2]
+    if {[llength $current] && [llength $current] + [llength $part] <= $cluster_limit} {
+      set current [concat $current $part]
     } else {
       if {[llength $current]} {
         lappend joined $current
       }
-      set current [list $keep $part]
+      set current $part
     }
   }
-  lappend joined $current
+  if {[llength $current]} {
+    lappend joined $current
+  }
 
-  # the original keeps the cluster with its scan loads, or else the one
-  # nearest to it
   set box [$inst getBBox]
   set home_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set home_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -285,23 +283,15 @@ proc lane_clone::clusters {inst leaves} {
   set nearest ""
   set index 0
   foreach cluster $joined {
-    lassign [centroid [lindex $cluster 1]] x y
+    lassign [centroid $cluster] x y
     set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
-    if {[lindex $cluster 0]} {
-      set home $index
-      break
-    }
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
       set home $index
     }
     incr index
   }
-  set result [list [lindex $joined $home 1]]
-  foreach cluster [lreplace $joined $home $home] {
-    lappend result [lindex $cluster 1]
-  }
-  return $result
+  return [concat [list [lindex $joined $home]] [lreplace $joined $home $home]]
 }
 
 # ------------------------------------------------------------
@@ -428,21 +418,35 @@ proc lane_clone::clone_flop {block inst} {
   }
   set clusters [clusters $inst $leaves]
   drive $block [$output getNet] [lindex $clusters 0] $inverter_master ${name}_inv0
+
+  # Each clone shifts from the one before it, and the last one takes over
+  # the original's place in the chain. The chain's polarity may change.
+  set chain [$output getNet]
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
     set clone [odb::dbInst_create $block [$inst getMaster] ${name}_clone$index]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $net ne "NULL" && $pin ne "SI"} {
+        [$clone findITerm $pin] connect $net
       }
     }
+    [$clone findITerm SI] connect $chain
     set net [odb::dbNet_create $block ${name}_clone${index}_qn]
     [$clone findITerm QN] connect $net
     place_at $clone [centroid $cluster]
     drive $block $net $cluster $inverter_master ${name}_inv$index
+    set chain $net
   }
+  foreach leaf $leaves {
+    set pin [lindex $leaf 0]
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      $pin connect $chain
+    }
+  }
+  lappend touched [$chain getName]
   return [list [llength $leaves] $removed [llength $inverters] $index \
                [lmap cluster $clusters {llength $cluster}]]
 }
@@ -554,8 +558,7 @@ proc lane_clone::run {} {
     return
   }
 
-  # Clones take SI from the original's chain net, which adds loads there.
-  # A later pass clones any flop that this pushed over the limit.
+  # A later pass clones any flop that is still over the limit.
   set clones 0
   for {set pass 1} {$pass <= $passes && [llength $over]} {incr pass} {
     puts ""

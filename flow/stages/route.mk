@@ -6,3 +6,7 @@
 # M8 and M9 hold only straps, and the platform gives them no resistance,
 # which stops the final report's grid analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+
+# Layer capacities are set only for routing, because the placer's
+# routability model would read lower M2 capacity as congestion.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
