@@ -186,6 +186,7 @@ signoff: handoff
 	signoff run signoff/rivoli_qrm.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks-sta CHECK_ODB=$(RESULTS)/6_final.odb \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	cp $(CHECKS_OUT)/stage_balance.txt $(CHECKS_OUT)/lane_fanout.txt $(HANDOFF)/ || status=1; \
 	$(MAKE) --no-print-directory checks-sim SIM_ODB=$(RESULTS)/6_final.odb \
 	  SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status

@@ -12,11 +12,12 @@ set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 read_db $results/6_final.odb
 set corner_tag [dict get {slow SS fast FF} $corner]
-foreach file [glob $library/*_${corner_tag}_*.lib*] {
-  if {[string match *SRAM* $file] || [string match *FAKE* $file]} {
-    continue
+# the platform's releases of each cell group, as the flow reads them
+set groups {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib}
+foreach vt {LVT RVT SLVT} {
+  foreach {group release suffix} $groups {
+    read_liberty $library/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}$suffix
   }
-  read_liberty $file
 }
 foreach file [glob $library/fakeram*.lib] {
   read_liberty $file
