@@ -53,7 +53,8 @@ $(eval $(call stamp,synth,$(RTL) $(SDC) flow/config.mk $(STAGES)/synth.mk $(SCRI
 $(eval $(call stamp,floorplan,$(STAGES)/floorplan.mk $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/macros.tcl \
                               $(SCRIPTS)/pins.tcl $(SCRIPTS)/tapcell.tcl $(SCRIPTS)/pdn.tcl))
 $(eval $(call stamp,global_place,$(STAGES)/place.mk $(SCRIPTS)/scan_stitch.tcl))
-$(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(SCRIPTS)/clone_lane_drivers.tcl))
+$(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(SCRIPTS)/clone_lane_drivers.tcl \
+                                 $(SCRIPTS)/netlist.tcl))
 $(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
 $(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/grt_pre.tcl $(SCRIPTS)/final_pre.tcl))
 $(eval $(call stamp,eco,$(SCRIPTS)/eco.tcl))

@@ -55,24 +55,11 @@ proc required_file {name} {
 }
 
 # ------------------------------------------------------------
-# Cell classes
+# Cell classes and netlist walks
 # ------------------------------------------------------------
 
-proc is_buffer {master} {
-  return [regexp {^(BUF|HB|CKBUF)} [$master getName]]
-}
-
-proc is_inverter {master} {
-  return [regexp {^(INV|CKINV)} [$master getName]]
-}
-
-proc is_clock_gate {master} {
-  return [string match ICG* [$master getName]]
-}
-
-proc is_flop {master} {
-  return [expr {[$master isSequential] && ![$master isBlock] && ![is_clock_gate $master]}]
-}
+source [file join $::project_root flow scripts netlist.tcl]
+namespace import netlist::*
 
 # fill, decap, tap and end cells
 proc is_physical_only {master} {
@@ -84,15 +71,6 @@ proc is_standard_cell {master} {
   return [expr {![$master isBlock] && ![is_physical_only $master]}]
 }
 
-# Lane index of an instance name, or -1 outside the lanes. The database
-# escapes the brackets of generate blocks, the timer does not.
-proc lane_of {name} {
-  if {[regexp {g_lane\\?\[(\d+)\\?\]\.u_lane[./]} $name -> lane]} {
-    return $lane
-  }
-  return -1
-}
-
 proc clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -100,102 +78,6 @@ proc clock_pin {inst} {
     }
   }
   return ""
-}
-
-proc output_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Leaf input pins and ports reached from a net through buffers and
-# inverters, each with its number of inversions modulo 2.
-proc net_leaves {net {parity 0}} {
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[is_buffer $master] || [is_inverter $master]} {
-      set next [expr {[is_inverter $master] ? 1 - $parity : $parity}]
-      foreach output [output_nets [$iterm getInst]] {
-        lappend leaves {*}[net_leaves $output $next]
-      }
-    } else {
-      lappend leaves [list $iterm $parity]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend leaves [list $bterm $parity]
-    }
-  }
-  return $leaves
-}
-
-# The cell that drives an input pin, looked up through buffers and
-# inverters, or "port" for an input port.
-proc pin_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return port
-      }
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [$driver getMaster]
-    if {![is_buffer $master] && ![is_inverter $master]} {
-      return $driver
-    }
-    set net "NULL"
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal]} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return ""
-}
-
-# Reset synchronizer stages: flops without scan whose D comes from an input
-# port or from another such stage.
-proc synchronizer_stages {block} {
-  set plain {}
-  foreach inst [$block getInsts] {
-    if {[is_flop [$inst getMaster]] && [$inst findITerm SI] eq "NULL" && [$inst findITerm D] ne "NULL"} {
-      lappend plain $inst
-    }
-  }
-  set stages {}
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst $plain {
-      if {$inst ni $stages && [pin_source [$inst findITerm D]] in [list port {*}$stages]} {
-        lappend stages $inst
-        set found 1
-      }
-    }
-  }
-  return $stages
 }
 
 proc plain_name {name} {

@@ -7,87 +7,21 @@
 # with ODB and OUT_ODB in the environment. The flow sources hooks inside a
 # proc, so everything lives in a namespace.
 
+source [file join [file dirname [info script]] netlist.tcl]
+
 # A flop and its clones form one piece of its scan chain, and each drives
 # the next one's scan input, so a cluster leaves room for that load.
 namespace eval lane_clone {
+  namespace import ::netlist::*
   variable load_limit    24
   variable cluster_limit 23
-  variable passes     4
-  variable touched    {}
+  variable passes        4
+  variable touched       {}
 }
 
 # ------------------------------------------------------------
 # Netlist queries
 # ------------------------------------------------------------
-
-proc lane_clone::is_buffer {master} {
-  return [regexp {^(BUF|HB|CKBUF)} [$master getName]]
-}
-
-proc lane_clone::is_inverter {master} {
-  return [regexp {^(INV|CKINV)} [$master getName]]
-}
-
-proc lane_clone::is_flop {master} {
-  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
-}
-
-proc lane_clone::lane_of {name} {
-  if {[regexp {g_lane\\?\[(\d+)\\?\]\.u_lane[./]} $name -> lane]} {
-    return $lane
-  }
-  return -1
-}
-
-proc lane_clone::output_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-proc lane_clone::input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# Tree below a net: leaf pins with their inversions modulo 2, and the
-# buffers and inverters passed on the way.
-proc lane_clone::walk {net parity leaves_name buffers_name inverters_name} {
-  upvar $leaves_name leaves $buffers_name buffers $inverters_name inverters
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[is_buffer $master]} {
-      lappend buffers $inst
-      foreach output [output_nets $inst] {
-        walk $output $parity leaves buffers inverters
-      }
-    } elseif {[is_inverter $master]} {
-      lappend inverters $inst
-      foreach output [output_nets $inst] {
-        walk $output [expr {1 - $parity}] leaves buffers inverters
-      }
-    } else {
-      lappend leaves [list $iterm $parity]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend leaves [list $bterm $parity]
-    }
-  }
-}
 
 proc lane_clone::by_name {insts} {
   return [lsort -command [list apply {{a b} {string compare [$a getName] [$b getName]}}] $insts]
@@ -98,59 +32,17 @@ proc lane_clone::tree {inst} {
   set buffers   {}
   set inverters {}
   foreach net [output_nets $inst] {
-    walk $net 0 leaves buffers inverters
+    lassign [buffer_tree $net] net_leaves net_buffers net_inverters
+    lappend leaves    {*}$net_leaves
+    lappend buffers   {*}$net_buffers
+    lappend inverters {*}$net_inverters
   }
   return [list $leaves [by_name [lsort -unique $buffers]] [by_name [lsort -unique $inverters]]]
 }
 
-# Reset synchronizer stages: flops without scan whose D comes from an input
-# port or another such stage. A stage may feed only its next stage, so these
-# are never cloned.
-proc lane_clone::pin_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return port
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || (![is_buffer [$driver getMaster]] && ![is_inverter [$driver getMaster]])} {
-      return $driver
-    }
-    set net [input_net $driver]
-  }
-  return ""
-}
-
-proc lane_clone::synchronizer_stages {block} {
-  set plain {}
-  foreach inst [$block getInsts] {
-    if {[is_flop [$inst getMaster]] && [$inst findITerm SI] eq "NULL" && [$inst findITerm D] ne "NULL"} {
-      lappend plain $inst
-    }
-  }
-  set stages {}
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst $plain {
-      if {$inst ni $stages && [pin_source [$inst findITerm D]] in [list port {*}$stages]} {
-        lappend stages $inst
-        set found 1
-      }
-    }
-  }
-  return $stages
-}
-
 # Flops outside the lanes whose tree reaches a lane input other than a scan
-# pin, as {name loads} sorted by name.
+# pin, as {name loads} sorted by name. A synchronizer stage may feed only
+# its next stage, so it is never cloned.
 proc lane_clone::lane_feeders {block} {
   set synchronizers [synchronizer_stages $block]
   set feeders {}
