@@ -39,8 +39,7 @@ Stage  Worst ps   Endpoint
 5      753.2      lane 1 out_level, from pair_propagate_4
 =====  =========  ===========================================
 
-The figures at each stage are listed below. Detailed routing had just
-started when this record was written.
+The figures at each stage are listed below.
 
 ========================  ================  ==============  ============
 Figure                    after placement   after the tree  global route
@@ -66,3 +65,28 @@ The SRAM read paths were not reported separately: the report script
 crashed OpenSTA on this database (signal 11) and was not fixed. The
 clock tree's 9,703 hold buffers and the delay-buffer chains ahead of the
 clock gates are the next things to read.
+
+Detailed routing was started at eight threads and stopped in its second
+iteration. The first iteration took 32 minutes and 24 GB and left
+21,845 violations; the second had reached 16,475 at 40% after another
+19 minutes::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 21845 violations.
+        Completing 40% with 16475 violations.
+        elapsed time = 00:18:49, memory = 25753.54 (MB).
+
+Two findings stopped the run. The sign-off command's logic checks on its
+global-route netlist (structure, crossings, equiv, rtl and gatesim, with
+the configuration of commit c680cbe) passed, but the project's scan
+trace found three of the sixteen chains broken::
+
+    CHAIN 6 broken: 8 scan loads after 202 flops
+    CHAINS 16 chains, 3 broken, 7306 of 9123 scan flops stitched
+
+The cloning step gave every clone the scan input of its original, so the
+original's predecessor drove eight scan inputs and no chain reached the
+clones. The fix (commit c680cbe) makes each clone shift from the one
+before it. Routing at this pace would also have kept the memory that a
+second run needs, so run3 carries the fix, with less M2 and M3 capacity
+in global routing.

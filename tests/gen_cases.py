@@ -18,10 +18,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.qrm_model import (  # noqa: E402
-    COMP_CB, COMP_CR, COMP_JOINT, COMP_Y,
+    AVC4, AVC8, COMP_CB, COMP_CR, COMP_JOINT, COMP_Y,
     INTER_OFFSET, INTRA_OFFSET, KIND_AC, KIND_CHROMA_DC, KIND_LUMA_DC, KIND_PLAIN,
     QUANT_SCALE, TABLE_ENTRIES, Beat, Geometry, Matrix, Model, PictureConfig, QpWord,
-    config_writes, dequantize, reciprocal, run_case, slot_of, write_hex, z_square,
+    chroma_qp, class4, class8, config_writes, dequantize, group_mean, reciprocal, run_case,
+    slot_of, weight_position, write_hex, z_square,
 )
 
 BASE_SEED = 0x51524D
@@ -170,6 +171,7 @@ class CaseSpec:
     target_choices: tuple = None
     qp_sequence: tuple = None
     factor_step: int = 0
+    tune: str = None
     seed: int = 0
     content_seed: int = None
 
@@ -206,6 +208,8 @@ class Content:
             self.tbs += self.make_tbs(cu)
         if spec.factor_step:
             self.tune_levels()
+        if spec.tune:
+            self.tune_positions(TUNINGS[spec.tune])
 
     # ---- registers and tables ----
 
@@ -473,6 +477,54 @@ class Content:
                     level = self.rng.choice(choices)
                     tb.levels[number] = level if self.rng.random() < 0.5 else -level
 
+    def tune_positions(self, search):
+        """Levels drawn from what search offers at each position.
+
+        Positions for which search offers nothing keep their drawn levels.
+        """
+        spec = self.spec
+        config = self.config
+        geometry = Geometry(config)
+        sources = matrices(self, True)
+        targets = matrices(self, False)
+        offsets = (config.cb_offset, config.cr_offset, config.joint_offset)
+        for tb in self.tbs:
+            if tb.kind in (KIND_LUMA_DC, KIND_CHROMA_DC):
+                continue
+            luma = tb.comp == COMP_Y
+            scale = 1 if luma else 2
+            plane = 0 if luma else (2 if tb.comp == COMP_CR else 1)
+            tb_log2 = int(math.log2(tb.size))
+            slot = slot_of(tb_log2, tb.comp, tb.intra)
+
+            for number, (ux, uy) in enumerate(z_square(tb.size // 4)):
+                luma_x = (tb.x + 4 * ux) * scale
+                luma_y = (tb.y + 4 * uy) * scale
+                qs = self.qp[luma_x // 4, luma_y // 4][plane]
+                group_x = luma_x // spec.group * spec.group
+                group_y = luma_y // spec.group * spec.group
+                units = geometry.luma_units_of_group(group_x, group_y)
+                qt = group_mean([self.qp[unit][0] for unit in units])
+                if not luma:
+                    qt = chroma_qp(self.tables[tb.comp - 1], qt, offsets[tb.comp - 1], config.tgt_vvc)
+
+                for k in range(4):
+                    for j in range(4):
+                        position = 16 * number + 4 * k + j
+                        if tb.kind == KIND_AC and position == 0:
+                            continue
+                        entry = weight_position(tb_log2, 4 * ux + j, 4 * uy + k)
+                        if entry is None:
+                            weight = sources[slot].dc
+                            target = targets[slot].dc
+                        else:
+                            weight = sources[slot].entries[entry[0]][entry[1]]
+                            target = targets[slot].entries[entry[0]][entry[1]]
+                        choices = search(weight, qs, spec.src_hevc, tb_log2, k % 4, j % 4, luma,
+                                         reciprocal(target), qt, tb.intra)
+                        if choices:
+                            tb.levels[position] = self.rng.choice(choices)
+
     def dc_levels(self, count, zero):
         if zero:
             return [0] * count
@@ -504,6 +556,118 @@ def sensitive_levels(qp, tb_log2, luma, intra, step, weight):
         if exact != moved and max(exact, moved) <= 32767:
             found.append(level)
     return tuple(found)
+
+
+def source_level(value, weight, qs, src_hevc, tb_log2, i, j, luma):
+    """A level that dequantizes to exactly value, or None."""
+    low = -32768
+    high = 32767
+    while low < high:
+        middle = (low + high) // 2
+        if dequantize(middle, weight, qs, src_hevc, tb_log2, i, j, False, luma) < value:
+            low = middle + 1
+        else:
+            high = middle
+    if dequantize(low, weight, qs, src_hevc, tb_log2, i, j, False, luma) != value:
+        return None
+    return low
+
+
+def quantizer(src_hevc, tb_log2, i, j, recip, qt, intra):
+    """T, S and o of the target quantizer at one position."""
+    if src_hevc:
+        scale = QUANT_SCALE[qt % 6]
+    elif tb_log2 == 2:
+        scale = AVC4[class4(i, j)][qt % 6]
+    else:
+        scale = AVC8[class8(i, j)][qt % 6]
+    return recip * scale, 34 + qt // 6 - tb_log2, INTRA_OFFSET if intra else INTER_OFFSET
+
+
+def signed_levels(magnitudes, weight, qs, src_hevc, tb_log2, i, j, luma):
+    found = []
+    for magnitude in magnitudes:
+        for sign in (1, -1):
+            level = source_level(sign * magnitude, weight, qs, src_hevc, tb_log2, i, j, luma)
+            if level is not None:
+                found.append(level)
+    return tuple(found)
+
+
+@functools.lru_cache(maxsize=None)
+def tie_levels(weight, qs, src_hevc, tb_log2, i, j, luma, recip, qt, intra):
+    """Levels of both signs for which |d| T + (o << (S - 9)) is a multiple of 2^S.
+
+    At such a tie the bits below the level in the lanes' final sum are all
+    zero for a positive d and all one for a negative d, so a product bit or
+    a low carry that is off by any amount moves the level. A tie needs |d| T
+    to hold exactly S - 9 factors of two, and its odd part is then fixed
+    modulo 512. i and j need only be the position modulo 4.
+    """
+    factor, shift, offset = quantizer(src_hevc, tb_log2, i, j, recip, qt, intra)
+
+    twos = (factor & -factor).bit_length() - 1
+    spare = shift - 9 - twos
+    if spare < 0:
+        return ()
+    odd = (-offset * pow(factor >> twos, -1, 512)) % 512
+
+    magnitudes = []
+    for magnitude in range(odd << spare, 32768, 512 << spare):
+        if (magnitude * factor + (offset << (shift - 9))) >> shift > 32767:
+            break
+        magnitudes.append(magnitude)
+    return signed_levels(magnitudes, weight, qs, src_hevc, tb_log2, i, j, luma)
+
+
+NEAR_TIE_BITS = 14
+
+
+@functools.lru_cache(maxsize=None)
+def near_tie_magnitudes(factor, shift, offset):
+    window = 1 << (shift - NEAR_TIE_BITS)
+    mask = (1 << shift) - 1
+    step = factor & mask
+    remainder = (offset << (shift - 9)) & mask
+    top = min(32767, ((32768 << shift) - (offset << (shift - 9)) - 1) // factor)
+    found = []
+    for magnitude in range(1, top + 1):
+        remainder = (remainder + step) & mask
+        if remainder < window or remainder > mask - window:
+            found.append(magnitude)
+    return tuple(found)
+
+
+@functools.lru_cache(maxsize=None)
+def near_tie_levels(weight, qs, src_hevc, tb_log2, i, j, luma, recip, qt, intra):
+    """Levels of both signs within 2^(S - NEAR_TIE_BITS) of a rounding step.
+
+    Any target weight has such levels, and the step is then crossed by an
+    error of 2^30 or more in the lanes' final sum.
+    """
+    factor, shift, offset = quantizer(src_hevc, tb_log2, i, j, recip, qt, intra)
+    magnitudes = near_tie_magnitudes(factor, shift, offset)
+    return signed_levels(magnitudes, weight, qs, src_hevc, tb_log2, i, j, luma)
+
+
+@functools.lru_cache(maxsize=None)
+def carry_products(weight):
+    return tuple(level for level in range(-32768, 0) if (level * weight) % (1 << 14) < 16)
+
+
+@functools.lru_cache(maxsize=None)
+def carry_levels(weight, qs, src_hevc, tb_log2, i, j, luma, recip, qt, intra):
+    """Negative levels whose product c w lies less than 16 above a multiple of 2^14.
+
+    The carry-save form of such a product carries from its low bits far
+    into the sign bits. Levels whose d clips are left out, since the clip
+    would hide a wrong product.
+    """
+    return tuple(level for level in carry_products(weight)
+                 if dequantize(level, weight, qs, src_hevc, tb_log2, i, j, False, luma) > -32768)
+
+
+TUNINGS = {"ties": tie_levels, "near_ties": near_tie_levels, "carries": carry_levels}
 
 
 # ------------------------------------------------------------
@@ -733,6 +897,26 @@ CASES = [
              HEVC, 0, 64, 32, 16, 32, qp_mode="uniform", qp_range=(2, 2), chroma_identity=True,
              source_weights="flat", target_weights="choices", target_choices=(23,),
              cu_range=(32, 32), tb_range=(32, 32), factor_step=32),
+    # Exact ties need a power-of-two reciprocal and a QP' whose scale leaves
+    # |d| T with S - 9 factors of two, hence the low QPs and target weights.
+    CaseSpec("rounding_ties_vvc", "Levels at exact ties of the deadzone rounding, large TBs",
+             HEVC, VVC, 32, 32, 16, 32, qp_mode="sequence", qp_sequence=(2, 8, 14, 1, 3, 5, 7, 9),
+             chroma_identity=True, identity_tables=True, source_weights="flat",
+             target_weights="choices", target_choices=(16, 32, 64, 128),
+             cu_range=(16, 32), tb_range=(16, 32), zero_cu=0.0, zero_tb=0.0, tune="ties"),
+    CaseSpec("rounding_ties_hevc", "Levels at exact ties of the deadzone rounding, all TB sizes",
+             HEVC, 0, 32, 32, 8, 32, qp_mode="sequence", qp_sequence=(2, 8, 14, 1, 3, 5, 7, 9),
+             chroma_identity=True, source_weights="smooth",
+             target_weights="choices", target_choices=(16, 32, 64, 128),
+             cu_range=(8, 32), tb_range=(4, 32), zero_cu=0.0, zero_tb=0.0, tune="ties"),
+    CaseSpec("rounding_near_ties", "Levels next to a rounding step, random target weights",
+             HEVC, VVC, 32, 32, 16, 32, qp_range=(0, 12), offsets="random", source_weights="flat",
+             target_weights="random", cu_range=(16, 32), tb_range=(16, 32), zero_cu=0.0, zero_tb=0.0,
+             tune="near_ties"),
+    # Low QPs and large TBs keep d unclipped, so a wrong c times w shows.
+    CaseSpec("weighted_carries", "Negative products c w just above a multiple of 2^14",
+             HEVC, 0, 32, 32, 16, 32, qp_range=(0, 5), source_weights="random",
+             cu_range=(16, 32), tb_range=(16, 32), zero_cu=0.0, zero_tb=0.0, tune="carries"),
     CaseSpec("workload", "Sustained workload, full beats, realistic levels",
              HEVC, VVC, 160, 128, 16, 64, full_beats=True, profile="normal",
              cu_range=(8, 32), tb_split=0.3, zero_tb=0.3, offsets="random"),
