@@ -33,7 +33,7 @@ STAGES  = flow/stages
 RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes image \
+.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes image routed-image \
         ci-flow check-placed check-placed-test FORCE
 
 # ------------------------------------------------------------
@@ -154,6 +154,12 @@ placed-timing: $(RESULTS)/3_place.odb
 lanes:
 	bash tests/lanes/run.sh
 
+PYTHON_EXE ?= python3
+
+routed-image: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(SCRIPTS)/routed_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  runs/images/routed.png 900
+
 image: $(RESULTS)/3_3_place_gp.odb
 	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl
 	python3 $(SCRIPTS)/layout_image.py $(WORK)/boxes.txt runs/images/placed.png 760
@@ -181,10 +187,13 @@ handoff: $(RESULTS)/6_final.gds
 
 # The sign-off command judges the layout in both modes, then the project's
 # own checks run on the same database. Every part runs, and the target
-# fails when any of them failed.
+# fails when any of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: handoff
 	status=0; \
-	signoff run signoff/rivoli_qrm.toml --out build/signoff/full || status=1; \
+	signoff run signoff/rivoli_qrm.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks-sta CHECK_ODB=$(RESULTS)/6_final.odb \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	cp $(CHECKS_OUT)/stage_balance.txt $(CHECKS_OUT)/lane_fanout.txt $(HANDOFF)/ || status=1; \
