@@ -77,6 +77,60 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------
+# Clock gates held open
+# ------------------------------------------------------------
+
+# Synthesis can prove an inferred gate's enable constant after the gate is
+# placed, and then ties ENA high. The timer passes no clock through such a
+# gate, so its registers would be left out of the tree and untimed. They
+# move to the gate's clock input, and the gate goes.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set bypassed 0
+foreach inst $gates {
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL"} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq "" || ![string match TIEHI* [[$tie getMaster] getName]]} {
+    continue
+  }
+
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $clock
+  }
+  set low [[$inst findITerm SE] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  foreach net [list $enable $low] {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  incr bypassed
+}
+
+# ------------------------------------------------------------
 # Clock gate test enables
 # ------------------------------------------------------------
 
@@ -120,4 +174,4 @@ if {[llength $plain]} {
   utl::error FLW 911 "flops left without scan: [join [lrange $plain 0 9] {, }]"
 }
 
-utl::info FLW 912 "scan: $swapped flops swapped, [llength $synchronizers] synchronizer flops kept, $joined clock gates joined to scan_en"
+utl::info FLW 912 "scan: $swapped flops swapped, [llength $synchronizers] synchronizer flops kept, $joined clock gates joined to scan_en, $bypassed gates held open removed"
