@@ -43,6 +43,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+source $::env(QRM_SCRIPTS)/hold_chains.tcl
 detailed_placement
 
 # Every net of a new, moved or resized cell loses its wires, so that the
