@@ -57,7 +57,7 @@ $(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(
                                  $(SCRIPTS)/netlist.tcl))
 $(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
 $(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/grt_pre.tcl $(SCRIPTS)/final_pre.tcl))
-$(eval $(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/hold_chains.tcl))
+$(eval $(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/hold_chains.tcl))
 
 # ------------------------------------------------------------
 # Stages

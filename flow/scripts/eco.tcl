@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+source $::env(QRM_SCRIPTS)/clock_slew.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(QRM_SCRIPTS)/hold_chains.tcl
