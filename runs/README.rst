@@ -98,11 +98,21 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - run1.rst
    * - run2
      - f01cda7 (RTL freeze)
-     - Global route (detailed route running)
+     - Global route; detailed route stopped in its second iteration (16,475 violations)
      - +0.07
      - 0
      - +9.9
      - 0
-     - not run
+     - not finished
      - 14,686 plus 5,618
      - run2.rst
+   * - run3
+     - f01cda7, flow of 09d020b
+     - GDS without the ECO stage, then sign-off (FAIL: the writer's residue registers)
+     - -135.5 at sign-off (+0.18 at global route)
+     - -1,983 at sign-off
+     - -537 at sign-off (+9.6 at global route)
+     - 0
+     - 0 (router and sign-off deck)
+     - 14,686 plus 5,618
+     - run3.rst

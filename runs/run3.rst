@@ -71,3 +71,26 @@ The floorplan step now removes such gates and hangs their registers on
 the gate's clock input (commit dc3928d), and run4 carries that fix from
 the floorplan on. run3 was finished without the ECO stage, to try the
 final report, GDS and sign-off configuration while run4 routed.
+
+Sign-off on run3's GDS (the configuration of commit 359b534) took 19
+minutes. Every check but four passed or was open only by its pending row:
+size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, antenna, parasitics, corners,
+electrical, sdc, constrained, exceptions, power, ir, drc and lvs. The
+misses were these::
+
+    fail setup/func/SS: -0.13546 ns, ...u_writer/residue[0][11]$_SDFFCE_PP0P_/QN to ...u_writer/even_data[11]$_DFF_P_/D; 22 of 19074 endpoints miss
+    fail hold/func/FF: -0.33245 ns, ...u_writer/even_data[14]$_DFF_P_/QN to ...u_writer/residue[1][5]$_SDFFCE_PP0P_/SI; 57 of 19070 endpoints miss
+    fail port_skew/func/SS/clk: 0.059954 ns (at most 0.04465), u_config/u_answer/q[30]$_SDFF_PP0_/CLK at 0.5144, mean 0.4545; 13 of 287 port registers over
+    fail slew/func/TT: 64.097 ps (at most 60), u_coef_path/rows_half$_SDFFE_PP0P_/CLK; 3 of 9132 pins over
+    error rules: openroad exited with -9
+
+The timing misses are all on the residue registers, as found above. The
+routing rules check was killed for memory while run4's detailed routing
+ran beside it, so it has not been judged on run3. The port registers that
+miss are the heads and tails of scan chains (their scan ports are timed in
+func) and seven registers at the stream ports, all on the ungated register
+branch, which the tree builder reaches through a chain of 23 BUFx12f delay
+buffers. The slow clock pins are three flops at the end of one long leaf
+wire; the ECO stage now gives such pins a buffer of their own
+(flow/scripts/clock_slew.tcl, 10.4 ps at SS on this database).
