@@ -64,16 +64,17 @@ timing and no separate flat-timing script is needed.
 | `make ci` | The CI test: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the placed-design check with its failing-input test |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed block in `build/handoff` |
-| `make signoff` | Rebuilds everything, runs `signoff run signoff/rivoli_qrm.toml` in both modes and the project's own checks |
+| `make signoff` | Rebuilds everything, runs `signoff run signoff/rivoli_qrm.toml` in both modes and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make checks-sta`, `make checks-sta-test` | Stage balance, lane fanout, SLVT share, gated flops, clock tree and utilization on a database, and their failing-input tests |
 | `make checks-sim`, `make checks-sim-test` | Scan shift through every chain, the four-state reset check and the idle power ratio on a gate-level netlist, and their failing-input tests |
-| `make image` | Redraws the layout picture from the global placement |
+| `make image`, `make routed-image` | Redraw the placed picture from the global placement and the routed picture from the GDS |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
 
 `build/` may be a link to a folder outside the checkout; it is never
-committed. A full run to GDS needs about 32 GB of memory in detailed
-routing with six threads.
+committed. A full run to GDS takes about three hours on twelve threads
+and needs about 30 GB of memory in detailed routing, which should not
+share the machine with a sign-off run.
 
 ## Tools
 
