@@ -116,3 +116,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router and sign-off deck)
      - 14,686 plus 5,618
      - run3.rst
+   * - run4
+     - f01cda7, flow of dc3928d
+     - Detailed route clean (0 violations); the ECO stage crashed in its routing
+     - -0.26 at global route
+     - -0.46 at global route
+     - +9.5 at global route
+     - 0
+     - 0 (router)
+     - 14,686 plus 5,618
+     - run4.rst

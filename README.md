@@ -17,16 +17,19 @@ the north and south edges of the west half.
 
 ## Status
 
-The block is **not signed off**. RTL freeze is declared at commit f01cda7
-(its RTL is that of 97d4ca0): the outline is derived from its synthesized
-netlist, and any later RTL change needs a reason from a report, a review
-or a failing test. Run run2 on that commit has passed placement, setup
-repair, cloning, the clock tree and global routing, where setup and hold
-are met (+0.07 ps and +9.9 ps at SS and FF, no overflow). Run run1, on
-the RTL before the last lane re-cut (b7f80a7), reached global routing
-too. Detailed routing, the ECO
-stage, GDS, `make signoff` and the project's own checks on the routed
-block are open. Figures below name the commit and run that made them.
+The block is **not signed off**. RTL freeze is declared at commit f01cda7.
+Figures below come from run3 (flow of 09d020b) and run4 (flow of dc3928d),
+both on the frozen RTL. run3 went to GDS without the ECO stage, and its
+sign-off run (configuration of 359b534) passed every check but four:
+setup and hold on 48 writer registers behind two clock gates that
+synthesis left held open, port skew of the core clock (59.95 ps against
+44.65 ps), three clock pins at 64.1 ps of slew against 60 ps, and the
+routing rules check, which was killed for memory. DRC, LVS, IR drop,
+power, equivalence, crossings and gate-level simulation passed there.
+run4 removes the held-open gates and routes clean, but its ECO stage
+crashed in detailed routing, so `make signoff` has not run end to end.
+Open items stand in signoff/pending; runs/run3.rst and runs/run4.rst
+have the details.
 
 ## Targets and measured results
 
