@@ -34,48 +34,79 @@ report_tns
 # Repair
 # ------------------------------------------------------------
 
+remove_fillers
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
-remove_fillers
+source $::env(QRM_SCRIPTS)/grt_pre.tcl
 global_route -start_incremental
 source $::env(QRM_SCRIPTS)/clock_slew.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(QRM_SCRIPTS)/hold_chains.tcl
-detailed_placement
 
-# Every net of a new, moved or resized cell loses its wires, so that the
-# router joins it again.
-set touched 0
+# Cells of the routed database that kept their master are locked while
+# the new and resized cells are legalised, so that only those move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name]
-      && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+  if {[lindex [dict get $places $name] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "ECO: $touched wired nets touched"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach inst $locked {
+  if {[$inst getLocation] ne [lindex [dict get $places [$inst getName]] 1]} {
+    incr moved
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $places]}]
+puts "ECO: [llength $locked] cells locked, $moved of them moved, $added cells added"
 global_route -end_incremental
+
+# Detailed routing from the global-route guides with the earlier wires
+# left in place stopped with broken connectivity on untouched nets and
+# a crash (OpenROAD signal 11). Every signal net is routed again from
+# the guides instead.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared signal nets cleared for routing"
 
 # ------------------------------------------------------------
 # Routing, fill and supplies
 # ------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
