@@ -57,7 +57,8 @@ $(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(
                                  $(SCRIPTS)/netlist.tcl))
 $(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
 $(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/grt_pre.tcl $(SCRIPTS)/final_pre.tcl))
-$(eval $(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/hold_chains.tcl))
+$(eval $(call stamp,eco,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl \
+                        $(SCRIPTS)/hold_chains.tcl))
 
 # ------------------------------------------------------------
 # Stages
@@ -101,6 +102,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # The ECO repairs what the extracted routing still misses and routes the
 # touched nets again. The finishing steps then read its database.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	rm -f $@
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 

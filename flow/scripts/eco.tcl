@@ -15,16 +15,11 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------
 
-proc ::extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# The routed database was extracted in a session of its own
+# (eco_extract.tcl), since extraction drops the router's patch shapes.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
-
-extract_and_read 5_4_eco_before
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -42,6 +37,7 @@ foreach inst [$block getInsts] {
 
 source $::env(QRM_SCRIPTS)/grt_pre.tcl
 global_route -start_incremental
+set ::eco_dirty_nets {}
 source $::env(QRM_SCRIPTS)/clock_slew.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -73,24 +69,37 @@ foreach inst $locked {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $places]}]
 puts "ECO: [llength $locked] cells locked, $moved of them moved, $added cells added"
-global_route -end_incremental
 
-# Detailed routing from the global-route guides with the earlier wires
-# left in place stopped with broken connectivity on untouched nets and
-# a crash (OpenROAD signal 11). Every signal net is routed again from
-# the guides instead.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+# Every net of a new, moved or resized cell loses its wires, so that the
+# router joins it again; the other nets keep their routing.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]
+      && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} {
     continue
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+foreach net $::eco_dirty_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr cleared
+    incr touched
   }
 }
-puts "ECO: wires of $cleared signal nets cleared for routing"
+puts "ECO: wires of $touched nets cleared for routing"
+global_route -end_incremental
 
 # ------------------------------------------------------------
 # Routing, fill and supplies
@@ -111,10 +120,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_and_read 5_4_eco
+# The database is written before extraction, which drops the router's
+# patch shapes.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 puts "After the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
