@@ -39,6 +39,9 @@ source $::env(QRM_SCRIPTS)/grt_pre.tcl
 global_route -start_incremental
 set ::eco_dirty_nets {}
 source $::env(QRM_SCRIPTS)/clock_slew.tcl
+# Sign-off found 19 input pins over the 320 ps slew limit at FF on the
+# routed database of run4.
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(QRM_SCRIPTS)/hold_chains.tcl
