@@ -126,3 +126,23 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router)
      - 14,686 plus 5,618
      - run4.rst
+   * - run4-eco2
+     - f01cda7, flow of e056717
+     - ECO with every net routed again, GDS and `make signoff`: SIGNOFF FAIL (21 checks passed; routing, drc, lvs, slack, electrical failed; clocks open)
+     - -33.4 at sign-off
+     - -69.5 at sign-off (3 endpoints)
+     - -6.0 at sign-off
+     - 0
+     - 0 (router); 30,247 routing-rule and 24,386 DRC markers at sign-off
+     - as run4, plus 475 ECO cells
+     - run4.rst
+   * - run4-eco3
+     - f01cda7, flow of 4826869
+     - ECO routing only the touched nets: stopped in detailed routing with DRT-1231
+     - +14.7 before the ECO (sign-off)
+     - 0 before the ECO
+     - -3.0 before the ECO (sign-off)
+     - 0
+     - not reached
+     - not reached
+     - run4.rst

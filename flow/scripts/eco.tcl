@@ -108,8 +108,36 @@ global_route -end_incremental
 # Routing, fill and supplies
 # ------------------------------------------------------------
 
+# The router can stop with DRT-1231 on a pin without an access point, on
+# a net that the ECO did not touch (run4, third ECO: the scan input of
+# u_writer/w_last, in the third iteration). The nets of the pins that it
+# names lose their wires too, and routing starts again, at most five times.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set attempt 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr attempt
+  if {$attempt > 5 || ![regexp {DRT-1231} $message]} {
+    error "ECO: detailed routing failed: $message"
+  }
+  # The error carries only its number; the pin is named in the log.
+  set log [open $::env(LOG_DIR)/5_4_eco.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$pins eq {}} {
+    error "ECO: DRT-1231 without a pin name in the log: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, which is not a connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: DRT-1231 on $pin, net [[$iterm getNet] getName] cleared, routing again"
+  }
+}
 if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {

@@ -18,43 +18,57 @@ the north and south edges of the west half.
 ## Status
 
 The block is **not signed off**. RTL freeze is declared at commit f01cda7.
-Figures below come from run3 (flow of 09d020b) and run4 (flow of dc3928d),
-both on the frozen RTL. run3 went to GDS without the ECO stage, and its
-sign-off run (configuration of 359b534) passed every check but four:
-setup and hold on 48 writer registers behind two clock gates that
-synthesis left held open, port skew of the core clock (59.95 ps against
-44.65 ps), three clock pins at 64.1 ps of slew against 60 ps, and the
-routing rules check, which was killed for memory. DRC, LVS, IR drop,
-power, equivalence, crossings and gate-level simulation passed there.
-run4 removes the held-open gates and routes clean, but its ECO stage
-crashed in detailed routing, so `make signoff` has not run end to end.
-Open items stand in signoff/pending; runs/run3.rst and runs/run4.rst
-have the details.
+`make signoff` has run end to end once, on run4 with its second ECO
+(flow of commit e056717, frozen RTL), and the sign-off command's verdict
+was SIGNOFF FAIL: 21 checks passed (among them equiv, rtl, gatesim,
+crossings, power, ir, bench, coverage, mutants, sdc, constrained and
+exceptions), routing, drc, lvs, slack and electrical failed, and clocks
+was open. The routing and DRC misses come from the ECO: it extracted
+parasitics before it routed and before it wrote its database, and
+extraction drops the router's patch shapes; the database before the ECO
+passed the routing check. The project's own checks all passed on that
+final database. runs/signoff.csv holds the figures of that run
+(written by `make signoff SIGNOFF_ARGS=--record`).
+
+The third ECO (commit 4826869) extracts in a session of its own and
+routes only the touched nets, but its detailed routing stopped with
+DRT-1231 on an untouched pin. The ECO now clears such a pin's net and
+routes again; that step has not run yet. Open items stand in
+signoff/pending; runs/run4.rst has the details.
+
+![Routed layout](runs/images/routed.png)
+
+The routed picture is drawn from the GDS of run4 with its second ECO
+(M3 to M7 coloured, `make routed-image`).
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
-measured figure. run2 is the flow on the frozen commit f01cda7
-(runs/run2.rst), run1 the
+measured figure. "run4, second ECO" is `make signoff` on the flow of
+commit e056717 (runs/run4.rst), run2 the flow on the frozen commit
+f01cda7 (runs/run2.rst), run1 the
 flow on commit b7f80a7 (runs/run1.rst), and "bench" the sign-off
 command's bench run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +0.07 ps at global route (TNS 0); +0.59 ps after placement, -19.9 ps after the tree | run2 |
-| Hold at SS and FF, 8 ps | >= 0 | +9.9 ps at global route, with 9,703 hold buffers from the tree stage | run2 |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | -33.4 ps at sign-off (3 endpoints, an input path with two ECO hold buffers); +14.7 ps at sign-off on the routed database before the ECO | run4, second ECO; sign-off |
+| Hold at SS and FF, 8 ps | >= 0 | -6.0 ps at FF at sign-off (2 endpoints); -3.0 ps (5 endpoints) before the ECO | run4, second ECO; sign-off |
 | Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 (3428 at 5, 3830 at 6) | CI run of f3e714a; tests/lanes/run.sh on 97d4ca0 |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | bench on 97d4ca0 |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 27 of 30 and 19 of 20 (survivors listed in signoff/pending) | CI run of f3e714a |
-| Stage balance of the lanes | spread < 178.6 ps at SS | 79.3 ps after placement (stages 678 to 758 ps); 216 ps on the old lane | run2, checks/stage_balance.tcl |
-| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (25 lane-feeding flops, none over) after placement | run2, checks/lane_fanout.tcl |
-| SLVT share | <= 25% of cells | 0.05% after placement | run2, checks/cell_mix.tcl |
-| Flops behind clock gates | >= 90% | 99.23% (9,061 of 9,131) after placement | run2, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 1.61% at TT on the pre-freeze placed netlist, without clock tree or SPEF; not yet on the final netlist | checks/idle_power |
+| Stage balance of the lanes | spread < 178.6 ps at SS | 76.9 ps on the final database with SPEF (stages 769 to 846 ps) | run4, second ECO, checks/stage_balance.tcl |
+| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (26 lane-feeding flops, none over) on the final database | run4, second ECO, checks/lane_fanout.tcl |
+| SLVT share | <= 25% of cells | 0.60% (512 of 85,921 cells) on the final database | run4, second ECO, checks/cell_mix.tcl |
+| Flops behind clock gates | >= 90% | 99.23% (9,062 of 9,132) on the final database | run4, second ECO, checks/cell_mix.tcl |
+| Idle standard-cell power | <= 15% of workload power | 11.68% on the final netlist with the clock tree and SPEF | run4, second ECO, checks/idle_power |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um, 54.06% at floorplan | run2 |
 | Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | run2 |
-| Static IR drop | <= 3% per rail | not measured | |
+| Static IR drop | <= 3% per rail | ir check passed (static, supplies on the M9 pins) | run4, second ECO; sign-off |
 | Size | about 50,000 cells (ceiling 100,000) | 71,241 logic cells at N = 4 | run2 synthesis |
+| Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run4, second ECO, checks/scan_shift |
+| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after both resets | run4, second ECO, checks/reset_xcheck |
+| Clock port skew | within 5% of the period | 55.4 ps at SS against 44.65 ps; 43.3 ps before the ECO | run4, second ECO; sign-off |
 
 Every open item stands in signoff/pending with its figure. The block is
 flat, with no hardened partition, so sign-off's own timing is the flat
