@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                          # ceiling, twice the planned 50,000
+cells = 100000                          # ceiling on the synthesized size
 
 [limits]
 ir_drop_pct = 3.0                       # static drop per rail
@@ -70,3 +70,8 @@ output_ns = [0.0, 0.715]
 [[goal]]
 figure = "bench_coefficients_per_kilocycle"
 min    = 2670
+
+# outline fixed at RTL freeze: 1.5:1 at 54% utilization, 210.168 x 140.13 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29451
