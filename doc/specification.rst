@@ -421,13 +421,13 @@ as a toggle with the response held.
 ============== ============ ===========================================
 Port           Min. length  Effect of this reset alone
 ============== ============ ===========================================
-rst_n          8 clk        Clears the core: picture control, pipelines,
+rst_n          9 clk        Clears the core: picture control, pipelines,
                             buffers, registers and tables. The AXI side
                             holds AWREADY, WREADY and ARREADY low, and a
                             transfer already accepted is answered with
                             SLVERR. SRAM contents are kept but must be
                             written again before the next picture.
-s_axi_aresetn  8 clk        Clears the AXI4-Lite protocol registers. The
+s_axi_aresetn  9 clk        Clears the AXI4-Lite protocol registers. The
                             core and a running picture go on. A write
                             already passed to the core completes there,
                             its response is dropped.
@@ -438,9 +438,13 @@ two-stage synchronizer of flops without asynchronous clear in each clock
 that it reaches, so that assertion and release are both synchronous. All
 other flops use the synchronized resets synchronously and map to scan
 flops. Every clock-gate enable is ORed with its domain's reset, so a
-reset reaches the flops behind a closed gate. The minimum length covers
-three core cycles of synchronizer, two AXI cycles for the other domain's
-view and one gated edge. No port accepts a transfer while the logic
+reset reaches the flops behind a closed gate. The requantizer lanes take
+the core reset one cycle later, from a distribution register after the
+synchronizer. That register is a scan flop, and placement clones it like
+the lanes' other feeders to keep each copy within the fanout limit. The
+minimum length covers three core cycles of synchronizer, the lanes'
+distribution register, two AXI cycles for the other domain's view and one
+gated edge. No port accepts a transfer while the logic
 behind it is in reset, or while the other domain's reset is seen.
 
 5.3 Modes

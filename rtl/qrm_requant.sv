@@ -113,10 +113,18 @@ module qrm_requant #(
   // Lanes
   // ==========================================================
 
+  // The lanes take the reset from a register of their own, so that placement
+  // can clone it like their other feeders. It delays the reset by one cycle.
+  logic lane_rst;
+
+  always_ff @(posedge clk) begin
+    lane_rst <= rst;
+  end
+
   for (genvar i = 0; i < N_LANES; i++) begin : g_lane
     qrm_lane u_lane (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (lane_rst),
       .scan_en          (scan_en),
       .advance          (advance),
       .in_live          (in_valid & in_active[i]),

@@ -10,7 +10,7 @@ module rivoli_qrm_tb;
   localparam int DEPTH           = 1 << 16;
   localparam int STALL_LIMIT     = 20000;
   localparam int AXI_WAIT_LIMIT  = 4000;
-  localparam int RESET_CYCLES    = 8;
+  localparam int RESET_CYCLES    = 9;
   localparam int RUN_POLLS       = 40;
   localparam int RATE_GOAL       = 2670;
   localparam int QPMAP_CRAWL     = 95;
