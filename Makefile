@@ -50,7 +50,7 @@ $(STAMPS)/$(1): FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(SDC) flow/config.mk $(STAGES)/synth.mk $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc_area.script))
-$(eval $(call stamp,floorplan,$(STAGES)/floorplan.mk $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/macros.tcl \
+$(eval $(call stamp,floorplan,$(STAGES)/floorplan.mk $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/gate_depth.tcl $(SCRIPTS)/macros.tcl \
                               $(SCRIPTS)/pins.tcl $(SCRIPTS)/tapcell.tcl $(SCRIPTS)/pdn.tcl))
 $(eval $(call stamp,global_place,$(STAGES)/place.mk $(SCRIPTS)/scan_stitch.tcl))
 $(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(SCRIPTS)/clone_lane_drivers.tcl \

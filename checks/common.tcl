@@ -149,12 +149,6 @@ proc load_timing {block corner} {
   }
   source [required_env FLOW_HOME]/platforms/asap7/setRC.tcl
 
-  set ::clock_tree_built [clock_tree_built $block]
-  set here [pwd]
-  cd $::project_root
-  read_sdc constraints/rivoli_qrm_flow.sdc
-  cd $here
-
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef [required_file SPEF]
     puts "note: parasitics from [file tail $::env(SPEF)]"
@@ -162,5 +156,13 @@ proc load_timing {block corner} {
     estimate_parasitics -placement
     puts "note: no SPEF given, parasitics estimated from placement"
   }
+
+  # after the parasitics, since the port budgets' reference register is
+  # chosen from the clock arrivals
+  set ::clock_tree_built [clock_tree_built $block]
+  set here [pwd]
+  cd $::project_root
+  read_sdc constraints/rivoli_qrm_flow.sdc
+  cd $here
   puts "note: corner $corner, clocks [expr {$::clock_tree_built ? {propagated} : {ideal, no clock tree}}]"
 }

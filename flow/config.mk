@@ -44,6 +44,16 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
 # ------------------------------------------------------------
+# Repair margins
+# ------------------------------------------------------------
+
+# Sign-off found 19 input pins at FF over the 320 ps slew limit on run4's
+# routed database, behind nets that repair had left at the limit. Repair
+# now aims 20% inside the slew and capacitance limits at every stage.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# ------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------
 

@@ -9,12 +9,14 @@ set block [ord::get_db_block]
 # Timing with the tree built
 # ------------------------------------------------------------
 
-# Port budgets count from the mean arrival of the registers, so the SDC is
-# read again now that the tree sets those arrivals.
+# Port budgets count from the register nearest the mean clock arrival, so
+# the SDC is read again now that the tree sets those arrivals. The wires are
+# estimated first: chosen without them, the reference register of run4 sat
+# 20 ps off the mean of the extracted tree.
 set ::clock_tree_built 1
-read_sdc $::env(QRM_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_sdc $::env(QRM_FLOW_SDC)
 
 # ------------------------------------------------------------
 # Clock arrivals
@@ -230,6 +232,9 @@ for {set round 0} {$round < 4} {incr round} {
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# reference registers of the final tree, for the stage's written SDC
+read_sdc $::env(QRM_FLOW_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -6,9 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(QRM_FLOW_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------
@@ -20,6 +17,14 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+
+# The SDC follows the parasitics, because it picks the register nearest
+# the mean clock arrival as the port budgets' reference. Read before them,
+# it took one 20 ps off the extracted mean on run4, and the ECO spent 330
+# hold buffers on input paths that sign-off passed.
+set ::clock_tree_built 1
+read_sdc $::env(QRM_FLOW_SDC)
+set_propagated_clock [all_clocks]
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min

@@ -175,3 +175,9 @@ if {[llength $plain]} {
 }
 
 utl::info FLW 912 "scan: $swapped flops swapped, [llength $synchronizers] synchronizer flops kept, $joined clock gates joined to scan_en, $bypassed gates held open removed"
+
+# ------------------------------------------------------------
+# Clock gating depth
+# ------------------------------------------------------------
+
+source [file join [file dirname [info script]] gate_depth.tcl]
