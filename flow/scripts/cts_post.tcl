@@ -120,13 +120,77 @@ proc ::driver_timing {net} {
 }
 
 set units  [$block getDbUnitsPerMicron]
-set radius [expr {40 * $units}]
-set register_places {}
+# The flow sources this hook inside a procedure, so what sram_target reads
+# lives in the global namespace.
+set ::radius [expr {40 * $units}]
+set ::register_places {}
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend register_places [list $x $y [expr {[dict get $corners slow] * 1e12}]]
+    lappend ::register_places [list $x $y [expr {[dict get $corners slow] * 1e12}]]
   }
+}
+
+proc ::sram_target {inst} {
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set around {}
+  foreach place $::register_places {
+    lassign $place x y latency
+    if {abs($x - $pin_x) + abs($y - $pin_y) < $::radius} {
+      lappend around $latency
+    }
+  }
+  return [list [mean $around] [llength $around]]
+}
+
+# A clock gate that drives only SRAM clock pins has no tree below it, so
+# its SRAMs came a gate delay after the registers around them (the QP maps
+# 66 ps late in run5). The gate's clock input moves up the clock tree by
+# that delay and 40 ps more, which buffers at the SRAMs then make up.
+set gated {}
+foreach entry $::sram_clock_nets {
+  lassign $entry inst_name net_name
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gated [[$iterm getInst] getName] $inst_name
+    }
+  }
+}
+dict for {gate_name srams} $gated {
+  set gate   [$block findInst $gate_name]
+  set output [[$gate findITerm GCLK] getNet]
+  if {[llength [$output getITerms]] > 1} {
+    continue
+  }
+  set targets {}
+  foreach sram $srams {
+    [[$block findInst $sram] findITerm clk] connect $output
+    lappend targets [lindex [sram_target [$block findInst $sram]] 0]
+  }
+  estimate_parasitics -placement
+  set delay  [expr {[pin_latency "[lindex $srams 0]/clk"] - [pin_latency "$gate_name/CLK"]}]
+  set wanted [expr {[tcl::mathfunc::min {*}$targets] - $delay - 40.0}]
+
+  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+  set best ""
+  set best_distance 1e30
+  foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+    lassign [driver_timing $net] x y latency
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$latency < $wanted && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+  }
+  foreach sram $srams {
+    [[$block findInst $sram] findITerm clk] disconnect
+  }
+  puts [format "SRAM gate %-32s delay %.1f ps to its SRAMs, clock input on %s" \
+    $gate_name $delay [expr {$best eq "" ? "its old net" : [$best getName]}]]
 }
 
 foreach entry $::sram_clock_nets {
@@ -135,15 +199,7 @@ foreach entry $::sram_clock_nets {
   set clock_pin [$inst findITerm clk]
   set pin_name  "$inst_name/clk"
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-
-  set around {}
-  foreach place $register_places {
-    lassign $place x y latency
-    if {abs($x - $pin_x) + abs($y - $pin_y) < $radius} {
-      lappend around $latency
-    }
-  }
-  set target [mean $around]
+  lassign [sram_target $inst] target register_count
 
   set best ""
   set best_distance 1e30
@@ -153,6 +209,17 @@ foreach entry $::sram_clock_nets {
     if {$latency < $target - 40.0 && $distance < $best_distance} {
       set best $net
       set best_distance $distance
+    }
+  }
+  # with no net early enough, the earliest one
+  if {$best eq ""} {
+    set earliest 1e30
+    foreach net [tree_nets [$block findNet $net_name]] {
+      set latency [lindex [driver_timing $net] 2]
+      if {$latency < $earliest} {
+        set best $net
+        set earliest $latency
+      }
     }
   }
   $clock_pin connect $best
@@ -165,7 +232,7 @@ foreach entry $::sram_clock_nets {
     set latency [pin_latency $pin_name]
     set count [expr {int(($target - $latency) / 16.0)}]
     puts [format "SRAM %-40s on %-32s latency %.1f ps, %d registers around at %.1f ps" \
-      $inst_name [[$clock_pin getNet] getName] $latency [llength $around] $target]
+      $inst_name [[$clock_pin getNet] getName] $latency $register_count $target]
     if {$count < 1} {
       break
     }

@@ -124,7 +124,9 @@ while {[catch {detailed_route {*}$route_args} message]} {
   if {$attempt > 5 || ![regexp {DRT-1231} $message]} {
     error "ECO: detailed routing failed: $message"
   }
-  # The error carries only its number; the pin is named in the log.
+  # The error carries only its number, and the pin is named in the log,
+  # which tee writes a moment later.
+  after 2000
   set log [open $::env(LOG_DIR)/5_4_eco.log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
   close $log
