@@ -143,10 +143,10 @@ proc ::sram_target {inst} {
   return [list [mean $around] [llength $around]]
 }
 
-# A clock gate that drives only SRAM clock pins has no tree below it, so
-# its SRAMs came a gate delay after the registers around them (the QP maps
-# 66 ps late in run5). The gate's clock input moves up the clock tree by
-# that delay and 40 ps more, which buffers at the SRAMs then make up.
+# SRAMs behind a clock gate get a copy of the gate beside them, tapped
+# early enough on the clock tree. The gate itself sits among its flops and
+# drives their tree, and in run5 the QP maps' long wires on its output made
+# them 66 and 148 ps late and slowed its flops too.
 set gated {}
 foreach entry $::sram_clock_nets {
   lassign $entry inst_name net_name
@@ -156,41 +156,58 @@ foreach entry $::sram_clock_nets {
     }
   }
 }
+set root_nets [tree_nets [[$block findBTerm clk] getNet]]
 dict for {gate_name srams} $gated {
   set gate   [$block findInst $gate_name]
-  set output [[$gate findITerm GCLK] getNet]
-  if {[llength [$output getITerms]] > 1} {
-    continue
+  set copy   [odb::dbInst_create $block [$gate getMaster] ${gate_name}_sram]
+  set output [odb::dbNet_create $block ${gate_name}_sram_clk]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
+  [$copy findITerm GCLK] connect $output
+
+  set x 0
+  set y 0
   set targets {}
   foreach sram $srams {
-    [[$block findInst $sram] findITerm clk] connect $output
+    set pin [[$block findInst $sram] findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $pin connect $output
     lappend targets [lindex [sram_target [$block findInst $sram]] 0]
   }
+  set x [expr {$x / [llength $srams]}]
+  set y [expr {$y / [llength $srams]}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
   estimate_parasitics -placement
-  set delay  [expr {[pin_latency "[lindex $srams 0]/clk"] - [pin_latency "$gate_name/CLK"]}]
+  set delay  [expr {[pin_latency "[lindex $srams 0]/clk"] - [pin_latency "[$copy getName]/CLK"]}]
   set wanted [expr {[tcl::mathfunc::min {*}$targets] - $delay - 40.0}]
 
-  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
   set best ""
   set best_distance 1e30
-  foreach net [tree_nets [[$block findBTerm clk] getNet]] {
-    lassign [driver_timing $net] x y latency
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  foreach net $root_nets {
+    lassign [driver_timing $net] net_x net_y latency
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
     if {$latency < $wanted && $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best ne ""} {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $best
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect $best
   }
   foreach sram $srams {
     [[$block findInst $sram] findITerm clk] disconnect
   }
-  puts [format "SRAM gate %-32s delay %.1f ps to its SRAMs, clock input on %s" \
-    $gate_name $delay [expr {$best eq "" ? "its old net" : [$best getName]}]]
+  set ::sram_clock_nets [lmap entry $::sram_clock_nets {
+    expr {[lindex $entry 0] in $srams ? [list [lindex $entry 0] [$output getName]] : $entry}
+  }]
+  puts [format "SRAM gate %s copied for %d SRAMs, %.1f ps to them, clock input on %s" \
+    $gate_name [llength $srams] $delay [[[$copy findITerm CLK] getNet] getName]]
 }
 
 foreach entry $::sram_clock_nets {
