@@ -1323,7 +1323,8 @@ module rivoli_qrm_tb;
                                       "extreme_qp_low_avc,extreme_qp_low_vvc,extreme_weights_avc,",
                                       "extreme_weights_hevc,clip_output,avc_dc_max_hevc,avc_dc_max_vvc,",
                                       "factor_carry,factor_step,rounding_ties_vvc,",
-                                      "rounding_ties_hevc,rounding_near_ties,weighted_carries"});
+                                      "rounding_ties_hevc,rounding_near_ties,weighted_carries,",
+                                      "product_low_bits"});
       "groups":   return split_names({"tb32_group16,tb32_group8,group8,group16,group32,group32_avc,",
                                       "cu32_group16_vvc,cu64_group8,late_coded_cu_hevc,late_coded_cu_vvc,",
                                       "zero_groups_avc_vvc,zero_groups_hevc,zero_groups_vvc,joint_cbcr,",

@@ -169,6 +169,8 @@ class CaseSpec:
     joint: float = 0.0
     full_beats: bool = False
     target_choices: tuple = None
+    source_choices: tuple = None
+    intra_share: float = 0.5
     qp_sequence: tuple = None
     factor_step: int = 0
     tune: str = None
@@ -282,7 +284,7 @@ class Content:
     def new_cu(self, x, y, size):
         rng = self.rng
         spec = self.spec
-        cu = {"x": x, "y": y, "size": size, "intra": int(rng.random() < 0.5),
+        cu = {"x": x, "y": y, "size": size, "intra": int(rng.random() < spec.intra_share),
               "zero": rng.random() < spec.zero_cu}
         if not spec.src_hevc:
             roll = rng.random()
@@ -667,7 +669,41 @@ def carry_levels(weight, qs, src_hevc, tb_log2, i, j, luma, recip, qt, intra):
                  if dequantize(level, weight, qs, src_hevc, tb_log2, i, j, False, luma) > -32768)
 
 
-TUNINGS = {"ties": tie_levels, "near_ties": near_tie_levels, "carries": carry_levels}
+# The level is bits 62:44 of the lanes' final sum, so a wrong bit 14 + b
+# of the top row of the d T' multiply moves it only when the sum lies
+# within 2^(14 + b) of a step. Below 8192 in magnitude the top digit of d
+# is 0, and that row is all zeros for d > 0 and all ones for d < 0.
+LOW_ROW_BIT = 14
+
+
+@functools.lru_cache(maxsize=None)
+def below_step_magnitudes(factor, shift, offset):
+    aligned = 44 - shift
+    window = 1 << max(LOW_ROW_BIT - aligned, 0)
+    mask = (1 << shift) - 1
+    found = []
+    for magnitude in range(1, 8192):
+        if (-(magnitude * factor + (offset << (shift - 9)))) & mask <= window:
+            found.append(magnitude)
+    return tuple(found)
+
+
+@functools.lru_cache(maxsize=None)
+def below_step_levels(weight, qs, src_hevc, tb_log2, i, j, luma, recip, qt, intra):
+    """Levels of both signs whose |d| T + (o << (S - 9)) lies just below a multiple of 2^S.
+
+    The distance must be at most 2^(14 - (44 - S)), so that a wrong bit 0 of
+    the top row of the d T' multiply already crosses the step, upwards for
+    d > 0 and downwards for d < 0. Only |d| below 8192 is searched. Few
+    weights and QPs have such a d, hence the fixed choices of the case.
+    """
+    factor, shift, offset = quantizer(src_hevc, tb_log2, i, j, recip, qt, intra)
+    magnitudes = below_step_magnitudes(factor, shift, offset)
+    return signed_levels(magnitudes, weight, qs, src_hevc, tb_log2, i, j, luma)
+
+
+TUNINGS = {"ties": tie_levels, "near_ties": near_tie_levels, "carries": carry_levels,
+           "below_step": below_step_levels}
 
 
 # ------------------------------------------------------------
@@ -765,7 +801,7 @@ def matrices(content, source):
     for slot in sorted(slots):
         side = 4 if slot < 6 else 8
         result[slot] = make_matrix(rng, style, side, low, slot >= 12,
-                                   None if source else spec.target_choices)
+                                   spec.source_choices if source else spec.target_choices)
     return result
 
 
@@ -917,6 +953,15 @@ CASES = [
     CaseSpec("weighted_carries", "Negative products c w just above a multiple of 2^14",
              HEVC, 0, 32, 32, 16, 32, qp_range=(0, 5), source_weights="random",
              cu_range=(16, 32), tb_range=(16, 32), zero_cu=0.0, zero_tb=0.0, tune="carries"),
+    # AVC 4x4 class 2 at QP' 43 with target weight 48 has |d| = 4557 at
+    # 427 below a step of 2^39, found by a search over weights and QPs. The
+    # group of four macroblocks at QP' 5, 55, 55 and 55 has the mean 43,
+    # and QP' 5 with source weight 1 reaches d = 4557 exactly.
+    CaseSpec("product_low_bits", "Sums just below a rounding step, so low product bits show",
+             AVC, 0, 32, 32, 32, 32, qp_mode="sequence", qp_sequence=(5, 55, 55, 55),
+             avc_types=(0.0, 1.0, 0.0), intra_share=0.0, source_weights="choices",
+             source_choices=(1,), target_weights="choices", target_choices=(48,),
+             zero_cu=0.0, zero_tb=0.0, tune="below_step"),
     CaseSpec("workload", "Sustained workload, full beats, realistic levels",
              HEVC, VVC, 160, 128, 16, 64, full_beats=True, profile="normal",
              cu_range=(8, 32), tb_split=0.3, zero_tb=0.3, offsets="random"),
