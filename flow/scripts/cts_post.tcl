@@ -313,7 +313,10 @@ for {set round 0} {$round < 4} {incr round} {
 # Repair and legalization
 # ------------------------------------------------------------
 
-repair_timing_helper
+# Hold waits for global routing. With the clock wires estimated from
+# placement, run5 found 4,674 hold misses here, nearly all on scan inputs,
+# and spent 6,418 buffers on them, where run4 found 653 at global route.
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 
