@@ -34,7 +34,7 @@ RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes image routed-image \
-        ci-flow check-placed check-placed-test FORCE
+        ci-flow ci-function ci-layout check-placed check-placed-test FORCE
 
 # ------------------------------------------------------------
 # Input stamps
@@ -138,9 +138,17 @@ check-placed-test: $(RESULTS)/3_3_place_gp.odb
 # Continuous integration
 # ------------------------------------------------------------
 
+# The function checks and the layout steps share nothing, so they run side
+# by side, each printing its output once it ends.
 ci:
 	python3 -m pytest -q tests/test_model.py
+	python3 tests/product_row_check.py | tail -1
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
 	signoff run signoff/rivoli_qrm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-placed-test
 	signoff run signoff/rivoli_qrm.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
@@ -165,33 +173,94 @@ routed-image: $(RESULTS)/6_final.gds
 
 image: $(RESULTS)/3_3_place_gp.odb
 	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl
-	python3 $(SCRIPTS)/layout_image.py $(WORK)/boxes.txt runs/images/placed.png 760
+	python3 $(SCRIPTS)/layout_image.py $(WORK)/boxes.txt $(WORK)/placed.png 760
 
 # ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
 
-HANDOFF = build/handoff
+HANDOFF       = build/handoff
+HANDOFF_RUN  ?= flow of commit $(shell git rev-parse --short HEAD)
+HANDOFF_STEP  = HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RESULTS) \
+                openroad -no_splash -exit -threads $(NUM_CORES)
 
+# Parasitics come first, from a session of their own that writes no
+# database. Each Liberty model is written in a session of its own.
 handoff: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RESULTS) \
-	    openroad -no_splash -exit -threads $(NUM_CORES) $(SCRIPTS)/handoff.tcl > $(HANDOFF)/$$corner.log || exit 1; \
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_STEP) $(SCRIPTS)/handoff_extract.tcl > $(HANDOFF)/logs/extract.log
+	$(HANDOFF_STEP) $(SCRIPTS)/handoff_lef.tcl > $(HANDOFF)/logs/lef.log
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_STEP) $(SCRIPTS)/handoff.tcl \
+	      > $(HANDOFF)/logs/liberty_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_STEP) $(SCRIPTS)/handoff_clocks.tcl \
+	    > $(HANDOFF)/logs/clocks_$$corner.log || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds  $(HANDOFF)/rivoli_qrm.gds
-	cp $(RESULTS)/6_final.v    $(HANDOFF)/rivoli_qrm.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/rivoli_qrm.spef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/rivoli_qrm.gds
+	cp $(RESULTS)/6_final.v   $(HANDOFF)/rivoli_qrm.v
 	cp constraints/rivoli_qrm_func.sdc constraints/rivoli_qrm_shift.sdc constraints/rivoli_qrm_common.sdc $(HANDOFF)/
+	-$(MAKE) --no-print-directory checks-sta CHECK_ODB=$(RESULTS)/6_final.odb \
+	  CHECK_SPEF=$(RESULTS)/6_final.spef > $(HANDOFF)/logs/checks-sta.log
+	bash $(SCRIPTS)/handoff_manifest.sh $(HANDOFF) $(RESULTS)/6_final.odb $(CHECKS_OUT) "$(HANDOFF_RUN)"
+
+# ------------------------------------------------------------
+# Hand-off check
+# ------------------------------------------------------------
+
+HANDOFF_CHECK  ?= build/handoff-check
+SIGNOFF_TIMING ?= build/signoff/full/timing
+HANDOFF_MODES  ?= func
+RELOAD = HANDOFF=$(HANDOFF) ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads $(NUM_CORES) \
+         checks/handoff_reload.tcl
+
+.PHONY: handoff-check handoff-check-test
+
+# The sign-off reports are read from SIGNOFF_TIMING, which make signoff
+# writes after the views. Shift is left out for now, because its sign-off
+# reports hold data-pin paths that a session here does not find in shift.
+handoff-check:
+	mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in SS FF; do \
+	    for stage in signed flat model; do \
+	      STAGE=$$stage CORNER=$$corner MODE=$$mode WORK=$(HANDOFF_CHECK) \
+	        SIGNOFF_TIMING=$(SIGNOFF_TIMING)/$$mode/$$corner $(RELOAD) \
+	        > $(HANDOFF_CHECK)/$${stage}_$${mode}_$$corner.txt || status=1; \
+	    done; \
+	  done; \
+	done; \
+	grep -h -E "^(FIGURE|PASS|FAIL) " $(HANDOFF_CHECK)/*_*_*.txt; \
+	exit $$status
+
+# The check must fail on a Liberty with one setup arc 20 ps later, on a LEF
+# with one pin moved along its edge, and on a missing Liberty.
+HANDOFF_BAD = $(HANDOFF_CHECK)/bad
+
+handoff-check-test:
+	mkdir -p $(HANDOFF_BAD)
+	tclsh checks/handoff_bad_views.tcl $(HANDOFF) $(HANDOFF_BAD) coef_valid
+	! STAGE=model CORNER=SS MODE=func WORK=$(HANDOFF_CHECK) LIB=$(HANDOFF_BAD)/rivoli_qrm_func_SS.lib \
+	  $(RELOAD) > $(HANDOFF_BAD)/liberty.txt
+	grep -E "^FAIL handoff_model_func_SS largest difference .*coef_valid setup" $(HANDOFF_BAD)/liberty.txt
+	! STAGE=model CORNER=SS MODE=func WORK=$(HANDOFF_CHECK) LEF=$(HANDOFF_BAD)/rivoli_qrm.lef \
+	  $(RELOAD) > $(HANDOFF_BAD)/lef.txt
+	grep -E "^FAIL handoff_lef_pins .*coef_valid at" $(HANDOFF_BAD)/lef.txt
+	! STAGE=model CORNER=SS MODE=func WORK=$(HANDOFF_CHECK) LIB=$(HANDOFF_BAD)/missing.lib \
+	  $(RELOAD) > $(HANDOFF_BAD)/missing.txt
+	grep -E "^FAIL handoff_model_func_SS not evaluated" $(HANDOFF_BAD)/missing.txt
 
 # ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
 # The sign-off command judges the layout in both modes, then the project's
-# own checks run on the same database. Every part runs, and the target
-# fails when any of them failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# own checks and the reload check of the views run on the same database.
+# Every part runs, and the target fails when any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: handoff
@@ -199,7 +268,7 @@ signoff: handoff
 	signoff run signoff/rivoli_qrm.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks-sta CHECK_ODB=$(RESULTS)/6_final.odb \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
-	cp $(CHECKS_OUT)/stage_balance.txt $(CHECKS_OUT)/lane_fanout.txt $(HANDOFF)/ || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory checks-sim SIM_ODB=$(RESULTS)/6_final.odb \
 	  SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status

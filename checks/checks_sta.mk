@@ -1,6 +1,6 @@
 # ============================================================
 # checks_sta.mk
-# Stage balance, lane fanout, cell mix and clock tree checks
+# Stage balance, lane fanout, cell mix, clock tree and SRAM paths
 # ============================================================
 
 # CHECK_ODB is the database under test, CHECK_SPEF its extracted parasitics
@@ -28,8 +28,9 @@ checks-sta:
 	ODB=$(CHECK_ODB) $(CHECK_RUN) checks/cell_mix.tcl > $(CHECKS_OUT)/cell_mix.txt || status=1; \
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=SS $(CHECK_RUN) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_tree_ss.txt || status=1; \
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=FF $(CHECK_RUN) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_tree_ff.txt || status=1; \
+	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=SS $(CHECK_RUN) checks/sram_paths.tcl > $(CHECKS_OUT)/sram_paths.txt || status=1; \
 	grep -h -E "^(FIGURE|PASS|FAIL) " $(addprefix $(CHECKS_OUT)/,stage_balance.txt lane_fanout.txt \
-	  cell_mix.txt clock_tree_ss.txt clock_tree_ff.txt); \
+	  cell_mix.txt clock_tree_ss.txt clock_tree_ff.txt sram_paths.txt); \
 	exit $$status
 
 # ------------------------------------------------------------

@@ -1,46 +1,62 @@
 # ============================================================
 # handoff.tcl
-# Timing model and abstract of the routed block
+# Liberty model of the routed block, one corner and mode
 # ============================================================
 
 # One corner a session, because with several corners loaded the fast model
 # takes the slow clock-to-output and hides hold misses at the top.
 set corner  $::env(HANDOFF_CORNER)
+set mode    $::env(HANDOFF_MODE)
 set output  $::env(HANDOFF_DIR)
 set results $::env(HANDOFF_RESULTS)
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-read_db $results/6_final.odb
-set corner_tag [dict get {slow SS fast FF} $corner]
+if {$corner ni {SS FF} || $mode ni {func shift}} {
+  error "no view for corner $corner and mode $mode"
+}
+
+# ------------------------------------------------------------
+# Libraries and layout
+# ------------------------------------------------------------
+
 # the platform's releases of each cell group, as the flow reads them
 set groups {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib}
 foreach vt {LVT RVT SLVT} {
   foreach {group release suffix} $groups {
-    read_liberty $library/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}$suffix
+    read_liberty $library/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}$suffix
   }
 }
-foreach file [glob $library/fakeram*.lib] {
-  read_liberty $file
-}
-read_spef $results/6_final.spef
+read_liberty $library/fakeram_256x64.lib
+read_liberty $library/fakeram7_256x32.lib
+
+read_db $results/6_final.odb
+read_spef $output/rivoli_qrm_$corner.spef
 
 # ------------------------------------------------------------
-# Functional constraints
+# Constraints of the mode
 # ------------------------------------------------------------
+
+# The driving cell and the port loads of the SDC are skipped. The writer
+# would count the clock port's driving cell into every arc, and it adds
+# each output's load to its table a second time. set_drive 0 alone does
+# not override a driving cell.
+foreach command {set_driving_cell set_load} {
+  rename $command sdc_$command
+  proc $command {args} {}
+}
 
 set ::clock_tree_built 1
-read_sdc constraints/rivoli_qrm_func.sdc
+read_sdc constraints/rivoli_qrm_$mode.sdc
 
-# The model must not carry the SDC's port driver into every arc, so the
-# inputs are driven ideally here.
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
-
-# ------------------------------------------------------------
-# Views
-# ------------------------------------------------------------
-
-write_timing_model $output/rivoli_qrm_$corner_tag.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/rivoli_qrm.lef
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename sdc_$command $command
 }
+set_drive 0 [all_inputs]
+
+# ------------------------------------------------------------
+# Model
+# ------------------------------------------------------------
+
+write_timing_model -library_name rivoli_qrm_${mode}_$corner -cell_name rivoli_qrm \
+  $output/rivoli_qrm_${mode}_$corner.lib
