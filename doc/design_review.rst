@@ -230,3 +230,152 @@ stream's order rules.
        group16, group32_avc, zero_groups_avc_vvc; ``cases edges``:
        edge_avc_*, row_reset_vvc; coefficient-path unit test (tests/coef)
        with AVC sources, macroblocks shuffled whole.
+
+5. Findings on the first sign-off run
+=====================================
+
+The cases below were found on the layout and the records of run4, the
+first run of ``make signoff`` from end to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The lane-fanout check left out the reset synchronizers, since a
+       synchronizer stage cannot be cloned. The core reset's second stage
+       reached 28 lane inputs through buffer trees, so a flop that feeds
+       the lanes was over the limit of 24 without being counted.
+     - Medium
+     - The lanes take the core reset from a distribution register in
+       the requantizer, a scan flop that placement clones like the other
+       lane feeders. The minimum reset length grows to 9 clk to count it.
+     - checks/lane_fanout.tcl on the final database; bench runs
+       ``core_reset``, ``axi_reset`` and ``reset_sweep`` at the new
+       minimum; lane unit test (tests/lane).
+   * - R5-2
+     - The planned size of about 50,000 cells cannot carry the locked
+       throughput: with a third of the cycles kept for stalls, N lanes
+       give 2N/3 coefficients per cycle, and 2.67 needs N = 4, which
+       synthesizes to about 71,000 logic cells.
+     - Low
+     - The specification derives the lane count and states the planned
+       size as about 71,000 logic cells at four lanes.
+     - Synthesis of run5 (logic-cell count in the runs table).
+   * - R5-3
+     - The flow picked the reference register of the port budgets before
+       any parasitics were loaded, so the register sat about 20 ps off
+       the mean of the extracted tree. The ECO read hold at FF as
+       -22.66 ps where sign-off read -3.0 ps on the same database, and
+       spent about 330 hold buffers on input paths, two of which cost an
+       input path 33 ps of setup.
+     - High
+     - Every flow step that reads the SDC with a built tree reads it
+       after the parasitics (tree hook, ECO, own checks). Hold repair
+       keeps a setup margin of 10 ps.
+     - run5: flow and sign-off slack on the same ten endpoints
+       (runs/run5.rst).
+   * - R5-4
+     - The README showed the placement of run1, before the RTL freeze,
+       next to the routed picture.
+     - Low
+     - The README shows only the final routed block.
+     - README.
+   * - R5-5
+     - CI took about 25 minutes in a clean clone, since the function
+       checks and the layout steps ran one after the other.
+     - Low
+     - The function checks and the layout steps of ``make ci`` run side
+       by side.
+     - CI of the landing commit (time in runs/README.rst).
+
+6. Findings on the clock-gating depth change
+============================================
+
+The cases below were found in a review of the floorplan step that moves
+every clock gate behind another gate to the outer gate's clock input with
+the AND of both enables, worked on run4's databases at SS and TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - A moved gate's enable is now captured at a first-level clock pin
+       while its launch flops stay at the leaves. In run4's tree at SS
+       the inner gates' clock pins sat 83 to 266 ps below their outer
+       gate's. u_coef_path/u_output/_1554_ has 595 ps from its launch
+       clock pin to ENA, 70.7 ps of gate setup and 27.7 ps of slack, and
+       loses 245 ps of capture latency and one AND2. With run4's tree
+       kept, 74 of the 201 moved gates miss setup, the worst by 242 ps.
+       The new tree drops the padding, so the result rests on it.
+     - High
+     - The change lands with a run through clock tree synthesis that
+       reports clock-gating setup at SS on every gate. A gate whose enable
+       cannot fit the period less the leaf-to-gate skew gets its enable
+       computed one cycle early in the RTL, or stays behind its outer
+       gate.
+     - Placed and CTS timing at SS (clock-gating checks on every ENA);
+       ``signoff`` timing in ``func`` at SS.
+   * - R6-2
+     - The enables of the outer gates now drive every joint AND behind
+       them (73 for u_qp_path/u_predictor_gate, 45 for u_mapper_gate and
+       22 for u_coef_path/u_data_gate), and 49 gates get two AND2 in
+       series. In run4 at SS these enables had 75.9, 83.6 and 0.7 ps of
+       setup slack before the extra load and gates.
+     - Medium
+     - A gate three deep takes one AND3 of the three enables in place of
+       a chain. The outer enable is buffered by repair before clock tree
+       synthesis and checked at SS.
+     - Same runs as R6-1, listing the ENA paths through the joint ANDs.
+   * - R6-3
+     - The idle ratio's margin shrinks. In run4 (TT, idle 1.997 mW,
+       workload 17.101 mW, 11.68%) the 105 delay buffers on the ungated
+       branch take 0.89 mW of idle power. The 201 moved gates were fed by
+       107 buffers and 1.05 pF below their outer gates, static when idle.
+       On the root they add about 0.6 to 0.85 mW (1.05 pF at 0.7 V and
+       1.12 GHz is 0.58 mW, and each gate's clock pin 0.4 uW), so idle
+       power moves by about 0.2 mW either way. The workload loses all 181
+       delay buffers (1.3 mW), so the ratio rises to about 12 to 13%.
+     - Low
+     - No change to the design. The specification's clocking section
+       gives the new idle and workload figures once they are measured.
+     - ``checks/idle_power`` on the routed netlist of the first run with
+       the change, with idle clock power and the count of clock buffers
+       ahead of the gates against run4.
+   * - R6-4
+     - The script finds an outer gate only as the direct driver of a clock
+       net. A gate behind a buffer on another gate's output is neither
+       moved nor reported, because the final depth check uses the same
+       search. Behind an inverter a move would change the edge. Run4's
+       floorplan has no such buffer (depths 85, 152 and 49 with and
+       without following buffers).
+     - Low
+     - The search follows buffers up to the gate or the port, and the
+       step stops with an error on an inverter between two gates.
+     - The floorplan log's gate count (FLW-913) and an ICG depth count
+       through buffers in the CI placed-design check.
+   * - R6-5
+     - The specification still places root gates for the coefficient
+       datapath and the weight fetch, and the script's comment ties the
+       equivalence to registered enables. The step removes
+       u_coef_path/u_data_gate, u_coef_path/u_fetch_gate and
+       u_coef_path/u_writer/u_collect_gate, and the gate enables are
+       combinational (OR2, AND3 and others), not registered.
+     - Low
+     - The clocking section states one level of gates, with the unit
+       enables folded into the finer gates. The comment gives the real
+       reason, that the latch is open while its clock is low, so the
+       gate samples the AND of both enables at the same edge.
+     - Review of the specification. ``signoff`` equivalence (clock gates
+       proved as enables) covers the function.

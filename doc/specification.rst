@@ -20,7 +20,7 @@ target quantization group the block forms a luma QP from the source QP
 map, and it emits the group's delta QP in target syntax.
 
 The block is one flat hard macro, ``rivoli_qrm``, on ASAP7 at 1.12 GHz.
-It holds nine SRAMs and about 50,000 standard cells. Video is 4:2:0 with a
+It holds nine SRAMs and about 71,000 logic cells. Video is 4:2:0 with a
 bit depth of 10 on both sides.
 
 2. Function
@@ -333,7 +333,9 @@ keeps every SRAM at one access per cycle for every N.
 
 The 8Kp60 4:2:0 sample rate is 7680 x 4320 x 1.5 x 60 = 2.99 G samples/s.
 At four lanes and 1.12 GHz the peak is 4.48 G/s, which leaves a third of
-the cycles for stalls. The reader fetches 8 coefficients per cycle and
+the cycles for stalls. With a third of the cycles kept for stalls, N lanes
+give 2N/3 coefficients per cycle, and the 2.99 G/s at 1.12 GHz need 2.67,
+so N must be 4. The reader fetches 8 coefficients per cycle and
 the beat former sends N, so only short TB segments at the ends of TBs and
 the region start cost cycles. The locked throughput goal is 2670
 coefficients per 1000 cycles.
@@ -487,13 +489,39 @@ stage at the east edge.
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 to M7 straps
 and M8 and M9 meshes that carry only power, with the supply pins on M9.
 
-Root clock gates for each lane, the coefficient datapath, the weight
-fetch, the mapper and the tables sit near the clock root, and finer gates
-follow stage valids and register write enables. Between pictures only the
+The RTL places unit clock gates for each lane, the coefficient datapath,
+the weight fetch, the mapper and the tables, and synthesis infers finer
+gates from stage valids and register write enables. Every flop is behind
+at most one gate on the clock tree. A floorplan step moves each finer gate
+that sits behind a unit gate to the unit gate's clock input and enables it
+with the AND of both enables. A gate's latch is open while its clock is
+low, so the moved gate passes exactly the edges that the pair passed. Unit
+gates left without loads are removed (the coefficient datapath, the
+weight fetch and the writer's collect gate). Between pictures only the
 AXI4-Lite port, the configuration registers and the buffer bookkeeping are
-clocked. SRAM clock pins hang on the register tree. A scripted step after
-the tree balances the s_axi_aclk tree to the clk tree at the crossing
+clocked. SRAM clock pins hang on the register tree, each at the mean
+arrival of the registers within 40 um of it. A scripted step after the
+tree balances the s_axi_aclk tree to the clk tree at the crossing
 registers.
+
+The targets of the clock tree at SS are listed below.
+
+=========================================  ========  ==========================
+Figure                                     Target    Derivation
+=========================================  ========  ==========================
+Insertion delay of clk, register mean      350 ps    Three H-tree levels over
+                                                     the 206 um core, one gate
+                                                     and two leaf levels, each
+                                                     about 40 ps with its wire
+Port-register skew of clk, from the mean   34.6 ps   5% of the period
+                                                     (44.65 ps) less 10 ps
+                                                     for repair and the ECO
+=========================================  ========  ==========================
+
+With one level of gates the tree builder balances the branches with few
+delay buffers. Run4, with up to three gates in series, had a mean
+insertion delay of 470 to 500 ps and 181 delay buffers, which no gate
+stops at idle.
 
 Idle power is the standard-cell power at TT, clock tree included, of the
 bench's idle run (configuration written, then both clocks running with no
@@ -504,14 +532,14 @@ It must stay within 15%.
 7. Size and timing budget
 =========================
 
-The first synthesis of the whole block at four lanes gave 122,084 logic
-cells (132,651 with buffers and ties), against a plan of about 50,000.
-The flow now maps for area with LVT cells only, and the coefficient
-writer holds one macroblock of DC values, and the lanes are cut for that
-mapping, which gives 71,241 logic cells (about 6,700 in each lane and
-11,200 in the writer). Four is the least
-lane count that meets the throughput, so ``N_LANES`` stays 4, the count
-nearest 50,000.
+The planned size is about 71,000 logic cells at four lanes, the least
+lane count that meets the throughput (section 3.2). The first synthesis
+at four lanes gave 122,084 logic cells (132,651 with buffers and ties).
+The flow now maps for area with LVT cells only, the coefficient writer
+holds one macroblock of DC values, and the lanes are cut for that mapping,
+which gives 71,241 logic cells at the RTL freeze (about 6,700 in each lane
+and 11,200 in the writer). The ceiling of the synthesized size is 100,000
+cells.
 
 The budget of a core stage at SS is listed below.
 

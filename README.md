@@ -7,14 +7,6 @@ the source QP map, and emits the group's delta QP in target syntax. It is one
 flat hard macro, `rivoli_qrm`, on ASAP7 at 1.12 GHz, with nine SRAMs and four
 requantizer lanes.
 
-![Placed layout](runs/images/placed.png)
-
-The picture shows the block after detailed placement, setup repair and
-cloning in run run1 on commit b7f80a7 (the RTL before the freeze), coloured by unit: the four lanes in
-red, the coefficient writer, reader, queue and beat former in blues, the
-QP path in green, the configuration in orange, and the SRAMs in grey along
-the north and south edges of the west half.
-
 ## Status
 
 The block is **not signed off**. RTL freeze is declared at commit f01cda7.
