@@ -139,11 +139,19 @@ check-placed-test: $(RESULTS)/3_3_place_gp.odb
 # ------------------------------------------------------------
 
 # The function checks and the layout steps share nothing, so they run side
-# by side, each printing its output once it ends.
+# by side, each printing its output once both have ended. They are started
+# from the shell, because make -j would also run the flow's steps of one
+# stage at once.
 ci:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/product_row_check.py | tail -1
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout > build/ci-layout.log 2>&1; layout=$$?; \
+	wait $$function; function=$$?; \
+	cat build/ci-function.log build/ci-layout.log; \
+	echo "ci: function checks exit $$function, layout steps exit $$layout"; \
+	test $$function -eq 0 -a $$layout -eq 0
 
 ci-function:
 	signoff run signoff/rivoli_qrm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
