@@ -107,7 +107,11 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+# ECO=skip takes the routed database to the finishing steps as it is.
+ECO ?= run
+ROUTED = $(if $(filter skip,$(ECO)),$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco.odb)
+
+$(RESULTS)/5_route.odb: $(ROUTED)
 	cp $< $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
