@@ -299,7 +299,8 @@ first run of ``make signoff`` from end to end.
 
 The cases below were found in a review of the floorplan step that moves
 every clock gate behind another gate to the outer gate's clock input with
-the AND of both enables, worked on run4's databases at SS and TT.
+the AND of both enables, worked on run4's databases at SS and TT. The last
+column also gives what run5 showed.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +327,9 @@ the AND of both enables, worked on run4's databases at SS and TT.
        computed one cycle early in the RTL, or stays behind its outer
        gate.
      - Placed and CTS timing at SS (clock-gating checks on every ENA);
-       ``signoff`` timing in ``func`` at SS.
+       ``signoff`` timing in ``func`` at SS. In run5 two gate enables
+       missed after the tree (u_output/u_head_gate -18.4 ps, u_second_gate
+       -3.2 ps), and global routing's repair closed them (WNS +1.31 ps).
    * - R6-2
      - The enables of the outer gates now drive every joint AND behind
        them (73 for u_qp_path/u_predictor_gate, 45 for u_mapper_gate and
@@ -338,6 +341,8 @@ the AND of both enables, worked on run4's databases at SS and TT.
        a chain. The outer enable is buffered by repair before clock tree
        synthesis and checked at SS.
      - Same runs as R6-1, listing the ENA paths through the joint ANDs.
+       The AND3 was not made; run5 met setup at global route with the
+       chains of AND2.
    * - R6-3
      - The idle ratio's margin shrinks. In run4 (TT, idle 1.997 mW,
        workload 17.101 mW, 11.68%) the 105 delay buffers on the ungated
@@ -364,7 +369,8 @@ the AND of both enables, worked on run4's databases at SS and TT.
      - The search follows buffers up to the gate or the port, and the
        step stops with an error on an inverter between two gates.
      - The floorplan log's gate count (FLW-913) and an ICG depth count
-       through buffers in the CI placed-design check.
+       through buffers in the CI placed-design check. Open: the script
+       was not changed during run5, whose floorplan had no such buffer.
    * - R6-5
      - The specification still places root gates for the coefficient
        datapath and the weight fetch, and the script's comment ties the
@@ -378,4 +384,6 @@ the AND of both enables, worked on run4's databases at SS and TT.
        reason, that the latch is open while its clock is low, so the
        gate samples the AND of both enables at the same edge.
      - Review of the specification. ``signoff`` equivalence (clock gates
-       proved as enables) covers the function.
+       proved as enables) covers the function. The specification's
+       clocking section is corrected. The script's comment is not yet,
+       because a change to it reruns the floorplan of run5.
