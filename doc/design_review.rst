@@ -292,7 +292,7 @@ first run of ``make signoff`` from end to end.
      - Low
      - The function checks and the layout steps of ``make ci`` run side
        by side.
-     - CI of the landing commit (time in runs/README.rst).
+     - CI in a clean clone of commit d33bd83: 13 minutes 15 seconds.
 
 6. Findings on the clock-gating depth change
 ============================================
@@ -357,7 +357,9 @@ column also gives what run5 showed.
        gives the new idle and workload figures once they are measured.
      - ``checks/idle_power`` on the routed netlist of the first run with
        the change, with idle clock power and the count of clock buffers
-       ahead of the gates against run4.
+       ahead of the gates against run4. Run5 read 15.99% (idle 2.724 mW,
+       2.500 mW of it clock, against 1.997 mW on run4), over the limit of
+       15%, so the estimate here was low and the case stays open.
    * - R6-4
      - The script finds an outer gate only as the direct driver of a clock
        net. A gate behind a buffer on another gate's output is neither

@@ -558,3 +558,15 @@ goes straight into capture flops beside the macro. Stream inputs arrive
 400 ps into the cycle and outputs must leave 450 ps before its end, so
 both sides have one register at the pin. The SRAM inputs need 50 ps of
 hold.
+
+The worst SRAM paths of run5's routed database at SS, as measured by
+checks/sram_paths.tcl, are listed below.
+
+==================================  ==============  ===============
+SRAM                                Read slack      Write slack
+==================================  ==============  ===============
+Source weights (weight read)        516.4 ps        205.8 ps
+Reciprocals 0 and 1                 542.8 ps        265.1 ps
+QP maps 0 and 1                     514.4 ps        358.5 ps
+Coefficient banks 0 to 3            445.5 ps        206.8 ps
+==================================  ==============  ===============

@@ -146,3 +146,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - not reached
      - not reached
      - run4.rst
+   * - run5
+     - 7a0e64e (freeze plus the lanes' reset register), flow of faf3665
+     - GDS without the ECO stage (0 router violations) and sign-off: SIGNOFF FAIL (21 checks passed; routing, drc, lvs and electrical passed apart from stale pending rows; slack and clocks open); idle power 15.99% failed
+     - +1.31 at global route; +10.5 at sign-off
+     - 0 at global route and at sign-off
+     - +9.09 at global route; -2.2 at sign-off (2 endpoints)
+     - 0
+     - 0 (router and sign-off deck)
+     - 14,687 plus 5,618
+     - run5.rst

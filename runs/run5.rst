@@ -108,3 +108,79 @@ The worst setup after the tree was the enable of u_output/u_head_gate
 gate that is clocked 160 ps before the registers. Global routing's repair
 closed it. Global routing used 20.33% of the tracks, M2 50.3%, M3 and M4
 33.7%, with no overflow.
+
+4. Routing and sign-off
+=======================
+
+Detailed routing took 78 minutes at twelve threads and left no
+violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed database went to GDS without the ECO stage (``ECO=skip``),
+for lack of time in the session, and the sign-off command then ran on it
+(``signoff run signoff/rivoli_qrm.toml --record``), followed by the
+project's checks on the same database. The hand-off views and their
+reload check were not built on run5. The verdict was::
+
+    SIGNOFF FAIL rivoli_qrm (not signed off): 21 passed; failed: routing, drc, lvs, electrical; open: slack, clocks
+
+Routing, drc, lvs and electrical failed only on their pending rows, which
+described run4's second ECO: the command reports nothing failing under
+them, so the rows are removed. Equivalence (equiv) and the gate-level
+simulation (gatesim) passed on the final netlist with the moved clock
+gates. The sign-off figures against run4 are listed below.
+
+=================================  ==========================  ===================
+Figure                             run4, second ECO            run5, no ECO
+=================================  ==========================  ===================
+Setup at SS                        -33.4 ps                    +10.5 ps
+Hold, worst of SS and FF           -6.0 ps (2 endpoints)       -2.2 ps (1 at FF),
+                                                               -1.1 ps (1 at SS)
+Routing-rule markers               30,247                      pass
+DRC (sign-off deck)                24,386 markers              0
+LVS (GDS traced to cell pins)      4 wires missing             pass
+Input slew over 320 ps             16 pins at FF               none
+Clock slew over 60 ps at TT        19 pins (114 ps)            14 pins (70.0 ps)
+Port skew of clk at SS             55.4 ps                     32.2 ps
+Register insertion of clk at SS    454 ps                      329 ps
+Static IR drop                     passed                      1.15%
+Standard-cell area                 not recorded                10,740 um2
+=================================  ==========================  ===================
+
+The two hold misses are scan hops from a lane into the reader and into
+a table register, across the subtrees of different gates. The fourteen
+slow clock pins sit on leaf nets of the coefficient writer. Both are the
+work of the ECO stage. The project's checks on the final database:
+
+=====================================  =================================
+Check                                  run5
+=====================================  =================================
+Stage balance of the lanes             115.7 ps (limit 178.6 ps)
+Lane fanout                            24, 28 feeders, none over
+SLVT share                             1.81%
+Flops behind clock gates               99.21%
+Utilization                            58.51% of the core with macros
+Clock insertion / skew, clk, SS        356.9 ps / 80.1 ps (own report)
+Scan shift                             16 of 16 chains
+Reset X-check                          pass
+Idle power ratio                       15.99%, FAIL (limit 15%)
+=====================================  =================================
+
+Idle power rose from 1.997 mW on run4 to 2.724 mW, with 2.500 mW of it in
+the clock, while the workload stayed at 17.04 mW::
+
+    POWER idle      standard cells    2.724 mW  clock    2.500 mW  sequential    0.125 mW  combinational    0.100 mW
+    FAIL idle_power_ratio 15.99% of workload power, limit 15%
+
+Moving every gate to the root clock took the unit gates out of the path
+to the finer gates, so the tree up to 283 gate clock pins now runs at
+idle. The delay buffers saved less than that costs. The next tree must
+keep a unit gate ahead of its finer gates at idle and still balance the
+branches, for example with the finer gates as sinks of a tree built
+below each unit gate and the unit gates placed by their loads.
+
+The worst SRAM paths at SS (checks/sram_paths.tcl) have 445.6 ps of read
+slack (coefficient bank 1) and 205.8 ps of write slack (source weights).
+The weight read has 516.4 ps. The reset X-check still applies resets of
+8 cycles, one less than the new minimum of 9, and passed.
