@@ -9,7 +9,6 @@ set corner  $::env(HANDOFF_CORNER)
 set mode    $::env(HANDOFF_MODE)
 set output  $::env(HANDOFF_DIR)
 set results $::env(HANDOFF_RESULTS)
-set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 if {$corner ni {SS FF} || $mode ni {func shift}} {
   error "no view for corner $corner and mode $mode"
@@ -19,18 +18,7 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 # Libraries and layout
 # ------------------------------------------------------------
 
-# the platform's releases of each cell group, as the flow reads them
-set groups {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib}
-foreach vt {LVT RVT SLVT} {
-  foreach {group release suffix} $groups {
-    read_liberty $library/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}$suffix
-  }
-}
-read_liberty $library/fakeram_256x64.lib
-read_liberty $library/fakeram7_256x32.lib
-
-read_db $results/6_final.odb
-read_spef $output/rivoli_qrm_$corner.spef
+source [file join [file dirname [info script]] handoff_load.tcl]
 
 # ------------------------------------------------------------
 # Constraints of the mode
