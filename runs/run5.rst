@@ -42,7 +42,13 @@ do not move. With the SPEF first the worst is -2.96 ps on second_valid,
 which is sign-off's figure for that database (run4.rst). A second session
 with both corners loaded and read_spef for each gave the same worst hold.
 The clock tree hook, the ECO and the project's own checks now read the SDC
-after the parasitics (commit 1bd6a1b).
+after the parasitics (commit 1bd6a1b). On run5's routed database the ECO
+session, with both corners loaded and its own extraction, read exactly
+sign-off's worst slacks::
+
+    Before the ECO
+    worst slack max 10.46
+    worst slack min -2.22
 
 2. Clock tree
 =============
