@@ -190,3 +190,20 @@ The worst SRAM paths at SS (checks/sram_paths.tcl) have 445.6 ps of read
 slack (coefficient bank 1) and 205.8 ps of write slack (source weights).
 The weight read has 516.4 ps. The reset X-check still applies resets of
 8 cycles, one less than the new minimum of 9, and passed.
+
+5. ECO stage, not finished
+==========================
+
+After these figures were recorded, the ECO stage was started on run5's
+routed database. Its session read the same worst slacks as sign-off,
+split two leaf nets of the writer's rows clock for slew, and inserted
+491 hold buffers for 498 endpoints under the hold margin of 10 ps. Its
+detailed routing then met DRT-1231 again on a pin of a cell that the ECO
+had not touched::
+
+    [ERROR DRT-1231] Pin u_coef_path/u_queue/g_entry\[0\].entry_rows_high\[102\]$_DFF_P_/SE does not have access point
+
+The ECO's retry, which clears that pin's net and routes again, was
+running when this record was written, and its result is not part of it.
+A margin of 10 ps makes the ECO buffer every endpoint under it, where
+only two endpoints miss. The next ECO should use a smaller hold margin.
