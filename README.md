@@ -18,8 +18,11 @@ runs/signoff.csv. The sign-off command gave SIGNOFF FAIL with 21 checks
 passed. Routing, drc, lvs and electrical passed, and failed only on their
 pending rows from run4, which are removed since. Slack and clocks stay
 open: hold misses by 2.2 ps on one scan input at FF and 1.1 ps on one at
-SS, and 14 clock pins exceed the 60 ps slew limit at TT. The ECO stage,
-which exists for exactly these, did not run on run5 for lack of time.
+SS, and 14 clock pins exceed the 60 ps slew limit at TT. These are the
+ECO stage's work. It was started on run5 after these figures, read the
+same worst slacks as sign-off, met DRT-1231 on an untouched pin in its
+routing, and had not ended when this was written (runs/run5.rst,
+section 5).
 
 ![Routed layout](runs/images/routed.png)
 
@@ -45,7 +48,9 @@ the limit of 15%, because the tree up to every gate now runs at idle;
 4,980 hold buffers at global routing against 1,303 in run4,
 from skew between the subtrees of different gates on scan hops; the ECO
 stage on a clean routed database (its DRT-1231 retry has not run); the
-mutant survivors; and the items in signoff/pending.
+mutant survivors; the hand-off views on run5 and release 1.0; and the
+items in signoff/pending. The figures of this README come from commit
+faf3665 (run5) and the CI of commit 3f1fb0f.
 
 ## Targets and measured results
 
