@@ -32,8 +32,8 @@ The picture is drawn from the GDS of run5 (M3 to M7 coloured,
 What changed in run5, against run4:
 
 - Every flop is behind at most one clock gate. The register insertion
-  delay fell from 470 to 500 ps to 359 ps, with 93 delay buffers in the
-  tree against 185.
+  delay of clk at SS fell from 454 ps to 329 ps at sign-off, with 93 delay
+  buffers in the tree against 185.
 - The flow reads the SDC after the parasitics, as sign-off does. Read
   before them, its port budgets counted from a register 21.7 ps off the
   mean arrival, which was the whole gap between the flow's hold (-22.66 ps)
@@ -47,7 +47,7 @@ Still open: idle power, which rose to 15.99% of the workload's against
 the limit of 15%, because the tree up to every gate now runs at idle;
 4,980 hold buffers at global routing against 1,303 in run4,
 from skew between the subtrees of different gates on scan hops; the ECO
-stage on a clean routed database (its DRT-1231 retry has not run); the
+stage on a clean routed database (its DRT-1231 retry had not ended); the
 mutant survivors; the hand-off views on run5 and release 1.0; and the
 items in signoff/pending. The figures of this README come from commit
 faf3665 (run5) and the CI of commit 3f1fb0f.
