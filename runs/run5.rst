@@ -203,7 +203,12 @@ had not touched::
 
     [ERROR DRT-1231] Pin u_coef_path/u_queue/g_entry\[0\].entry_rows_high\[102\]$_DFF_P_/SE does not have access point
 
-The ECO's retry, which clears that pin's net and routes again, was
-running when this record was written, and its result is not part of it.
+The ECO's retry read the pin from the log, cleared its net and started
+the routing again, its first run on a real case::
+
+    ECO: DRT-1231 on u_coef_path/u_queue/g_entry\[0\].entry_rows_high\[102\]$_DFF_P_/SE, net net9326 cleared, routing again
+
+That second routing had not ended when this record was written, and its
+result is not part of it.
 A margin of 10 ps makes the ECO buffer every endpoint under it, where
 only two endpoints miss. The next ECO should use a smaller hold margin.

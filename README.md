@@ -20,8 +20,8 @@ pending rows from run4, which are removed since. Slack and clocks stay
 open: hold misses by 2.2 ps on one scan input at FF and 1.1 ps on one at
 SS, and 14 clock pins exceed the 60 ps slew limit at TT. These are the
 ECO stage's work. It was started on run5 after these figures, read the
-same worst slacks as sign-off, met DRT-1231 on an untouched pin in its
-routing, and had not ended when this was written (runs/run5.rst,
+same worst slacks as sign-off, met DRT-1231 on an untouched pin, cleared
+that pin's net and routed again, and had not ended when this was written (runs/run5.rst,
 section 5).
 
 ![Routed layout](runs/images/routed.png)
@@ -47,7 +47,7 @@ Still open: idle power, which rose to 15.99% of the workload's against
 the limit of 15%, because the tree up to every gate now runs at idle;
 4,980 hold buffers at global routing against 1,303 in run4,
 from skew between the subtrees of different gates on scan hops; the ECO
-stage on a clean routed database (its DRT-1231 retry had not ended); the
+stage on a clean routed database (its DRT-1231 retry ran, and the routing after it had not ended); the
 mutant survivors; the hand-off views on run5 and release 1.0; and the
 items in signoff/pending. The figures of this README come from commit
 faf3665 (run5) and the CI of commit 3f1fb0f.
