@@ -258,6 +258,150 @@ foreach entry $::sram_clock_nets {
 }
 
 # ------------------------------------------------------------
+# Port register branches
+# ------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean clock arrival. On run6's routed database the level buffer's two
+# gates in the output stage sat about 70 ps ahead of the other gates, so
+# its port registers were the earliest (44.65 ps allowed, 42.6 ps read),
+# and the level_ready input paths into them missed setup by 11 ps. The
+# builder leaves such branches early. A gate whose port registers arrive
+# more than a buffer ahead of the mean of all port registers of its clock
+# gets buffers ahead of its clock pin, until it is within a buffer of that
+# mean.
+
+# clock gate or port that a register clock pin is clocked from, through the
+# tree's buffers
+proc ::clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# clock pins of the registers on port paths of one clock, with their
+# slow-corner latencies
+# Clock, scan enable and scan mode ports are left out: the flow leaves the
+# scan controls free, and they reach every scan register.
+set ::port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk s_axi_aclk scan_en scan_mode}} {
+    lappend ::port_inputs $port
+  }
+}
+
+proc ::port_register_latencies {clock latencies} {
+  set found {}
+  foreach {direction side} {from end to start} {
+    if {$direction eq "from"} {
+      set paths [find_timing_paths -from $::port_inputs -to [get_clocks $clock] \
+        -group_path_count 100000 -endpoint_path_count 1 -path_delay max]
+    } else {
+      set paths [find_timing_paths -from [get_clocks $clock] -to [all_outputs] \
+        -group_path_count 100000 -endpoint_path_count 1 -path_delay max]
+    }
+    foreach path $paths {
+      set pin [get_property $path [expr {$side eq "end" ? "endpoint" : "startpoint"}]]
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "is_clock"] {
+        set name [get_full_name $clock_pin]
+        if {[dict exists $latencies $clock $name]} {
+          dict set found $name [dict get $latencies $clock $name]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_buffer_delay 16.0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set registers [port_register_latencies clk [slow_latencies]]
+  set port_mean [mean [dict values $registers]]
+  set by_gate {}
+  dict for {name latency} $registers {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set gate [clock_source $iterm]
+    if {$gate ne ""} {
+      dict lappend by_gate [$gate getName] $latency
+    }
+  }
+  set delayed 0
+  dict for {gate_name values} $by_gate {
+    set gate_mean [mean $values]
+    set count [expr {int(($port_mean - $gate_mean) / $port_buffer_delay + 0.5)}]
+    if {$port_mean - $gate_mean < $port_buffer_delay || $count < 1} {
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    lassign [$gate getLocation] gate_x gate_y
+    set location [list [expr {$gate_x / double($units)}] [expr {$gate_y / double($units)}]]
+    puts [format "Port registers: gate %s, %d registers at %.1f ps against %.1f ps, %d buffers ahead of it" \
+      $gate_name [llength $values] $gate_mean $port_mean $count]
+    delay_loads [get_pins $gate_name/CLK] $count $delay_cell port_clock $location
+    incr delayed
+  }
+  puts [format "Port registers round %d: %d registers, mean %.1f ps, %d gates delayed" \
+    $round [dict size $registers] $port_mean $delayed]
+  if {!$delayed} {
+    break
+  }
+}
+
+# ------------------------------------------------------------
+# Scan input delay
+# ------------------------------------------------------------
+
+# Scan inputs have no hold budget beyond the mean clock arrival, and their
+# first registers sit up to the port skew limit behind it. On run6 the
+# repair at global routing left scan_in[9] at +10 ps by its estimate, and
+# the routed database read -6.7 ps at FF. Shift runs at 5 ns, and the
+# functional budget of 400 ps leaves these short paths about 400 ps of
+# setup slack, so each scan input gets three buffers at its pin that repair
+# may not remove.
+set scan_delay_cell BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  if {![string match {scan_in*} $port_name]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMax] / double($units) + 3.0}]]
+  delay_loads [port_loads $port_name] 3 $scan_delay_cell scan_delay $location
+}
+set scan_delays [get_cells -quiet scan_delay_*]
+if {[llength $scan_delays] != 48} {
+  error "[llength $scan_delays] scan input delay buffers, where 48 were inserted"
+}
+set_dont_touch $scan_delays
+puts "Scan inputs delayed by three $scan_delay_cell each"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
 # AXI tree balance
 # ------------------------------------------------------------
 
