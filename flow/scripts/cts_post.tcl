@@ -266,10 +266,12 @@ foreach entry $::sram_clock_nets {
 # gates in the output stage sat about 70 ps ahead of the other gates, so
 # its port registers were the earliest (44.65 ps allowed, 42.6 ps read),
 # and the level_ready input paths into them missed setup by 11 ps. The
-# builder leaves such branches early. A gate whose port registers arrive
-# more than a buffer ahead of the mean of all port registers of its clock
-# gets buffers ahead of its clock pin, until it is within a buffer of that
-# mean.
+# builder leaves such branches early. A gate that clocks mostly port
+# registers, and whose port registers arrive more than half a buffer ahead
+# of the mean of all port registers of its clock, gets buffers ahead of its
+# clock pin until it is within half a buffer of that mean. A gate with few
+# port registers among many is left alone, since its other registers
+# would move with them.
 
 # clock gate or port that a register clock pin is clocked from, through the
 # tree's buffers
@@ -337,6 +339,15 @@ proc ::port_register_latencies {clock latencies} {
   return $found
 }
 
+# registers behind each gate
+set gate_registers {}
+dict for {name latency} [dict get [slow_latencies] clk] {
+  set gate [clock_source [sta::sta_to_db_pin [get_pins $name]]]
+  if {$gate ne ""} {
+    dict incr gate_registers [$gate getName]
+  }
+}
+
 set port_buffer_delay 16.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
@@ -354,7 +365,7 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {gate_name values} $by_gate {
     set gate_mean [mean $values]
     set count [expr {int(($port_mean - $gate_mean) / $port_buffer_delay + 0.5)}]
-    if {$port_mean - $gate_mean < $port_buffer_delay || $count < 1} {
+    if {$count < 1 || 2 * [llength $values] < [dict get $gate_registers $gate_name]} {
       continue
     }
     set gate [$block findInst $gate_name]
@@ -381,8 +392,9 @@ for {set round 0} {$round < 3} {incr round} {
 # repair at global routing left scan_in[9] at +10 ps by its estimate, and
 # the routed database read -6.7 ps at FF. Shift runs at 5 ns, and the
 # functional budget of 400 ps leaves these short paths about 400 ps of
-# setup slack, so each scan input gets three buffers at its pin that repair
-# may not remove.
+# setup slack, so each scan input gets three buffers at its pin. They are
+# left open to repair, whose hold step must be able to buffer these nets
+# (run7: a kept buffer stopped it with RSZ-3009 on scan_in[10]).
 set scan_delay_cell BUFx2_ASAP7_75t_R
 foreach bterm [$block getBTerms] {
   set port_name [$bterm getName]
@@ -397,7 +409,6 @@ set scan_delays [get_cells -quiet scan_delay_*]
 if {[llength $scan_delays] != 48} {
   error "[llength $scan_delays] scan input delay buffers, where 48 were inserted"
 }
-set_dont_touch $scan_delays
 puts "Scan inputs delayed by three $scan_delay_cell each"
 estimate_parasitics -placement
 
