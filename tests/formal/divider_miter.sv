@@ -44,7 +44,7 @@ module divider_miter #(
     .remainder (remainder[1])
   );
 
-  logic started;
+  logic started = 1'b0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;

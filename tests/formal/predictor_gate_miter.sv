@@ -69,7 +69,7 @@ module predictor_gate_miter
     .finished       (finished[1])
   );
 
-  logic started;
+  logic started = 1'b0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;

@@ -167,7 +167,7 @@ module predictor_miter
   // Record order of the coefficient path
   // ----------------------------------------------------------
 
-  logic            started;
+  logic            started = 1'b0;
   logic            running;
   picture_config_t cfg_held;
   logic            ctb_known;
