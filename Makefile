@@ -33,7 +33,7 @@ STAGES  = flow/stages
 RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes image routed-image \
+.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes formal image routed-image \
         ci-flow ci-function ci-layout check-placed check-placed-test gate-depth-test FORCE
 
 # ------------------------------------------------------------
@@ -182,6 +182,14 @@ placed-timing: $(RESULTS)/3_place.odb
 
 lanes:
 	bash tests/lanes/run.sh
+
+# mutant proofs, each with its control mutant
+formal:
+	status=0; \
+	python3 tests/formal/predictor_proofs.py --out build/formal/predictor || status=1; \
+	python3 tests/formal/unit_proofs.py --out build/formal/units || status=1; \
+	python3 tests/formal/survivor_proofs.py --out build/formal/survivors || status=1; \
+	exit $$status
 
 PYTHON_EXE ?= python3
 
