@@ -238,15 +238,15 @@ handoff: $(RESULTS)/6_final.gds
 
 HANDOFF_CHECK  ?= build/handoff-check
 SIGNOFF_TIMING ?= build/signoff/full/timing
-HANDOFF_MODES  ?= func
+HANDOFF_MODES  ?= func shift
 RELOAD = HANDOFF=$(HANDOFF) ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads $(NUM_CORES) \
          checks/handoff_reload.tcl
 
 .PHONY: handoff-check handoff-check-test
 
 # The sign-off reports are read from SIGNOFF_TIMING, which make signoff
-# writes after the views. Shift is left out for now, because its sign-off
-# reports hold data-pin paths that a session here does not find in shift.
+# writes after the views. In func every data port is compared, in shift
+# the scan ports only, since the shift models are meant for scan alone.
 handoff-check:
 	mkdir -p $(HANDOFF_CHECK)
 	status=0; \
@@ -262,22 +262,28 @@ handoff-check:
 	grep -h -E "^(FIGURE|PASS|FAIL) " $(HANDOFF_CHECK)/*_*_*.txt; \
 	exit $$status
 
-# The check must fail on a Liberty with one setup arc 20 ps later, on a LEF
-# with one pin moved along its edge, and on a missing Liberty.
+# In each mode the check must fail on a Liberty with the setup arcs of one
+# input 20 ps later, on a LEF with that pin moved by 0.144 um, and on a
+# missing Liberty. Shift takes a scan input, because its models time no
+# other port that the check compares.
 HANDOFF_BAD = $(HANDOFF_CHECK)/bad
 
 handoff-check-test:
-	mkdir -p $(HANDOFF_BAD)
-	tclsh checks/handoff_bad_views.tcl $(HANDOFF) $(HANDOFF_BAD) coef_valid
-	! STAGE=model CORNER=SS MODE=func WORK=$(HANDOFF_CHECK) LIB=$(HANDOFF_BAD)/rivoli_qrm_func_SS.lib \
-	  $(RELOAD) > $(HANDOFF_BAD)/liberty.txt
-	grep -E "^FAIL handoff_model_func_SS largest difference .*coef_valid setup" $(HANDOFF_BAD)/liberty.txt
-	! STAGE=model CORNER=SS MODE=func WORK=$(HANDOFF_CHECK) LEF=$(HANDOFF_BAD)/rivoli_qrm.lef \
-	  $(RELOAD) > $(HANDOFF_BAD)/lef.txt
-	grep -E "^FAIL handoff_lef_pins .*coef_valid at" $(HANDOFF_BAD)/lef.txt
-	! STAGE=model CORNER=SS MODE=func WORK=$(HANDOFF_CHECK) LIB=$(HANDOFF_BAD)/missing.lib \
-	  $(RELOAD) > $(HANDOFF_BAD)/missing.txt
-	grep -E "^FAIL handoff_model_func_SS not evaluated" $(HANDOFF_BAD)/missing.txt
+	for mode in $(HANDOFF_MODES); do \
+	  case $$mode in shift) pin='scan_in[3]' ;; *) pin=coef_valid ;; esac; \
+	  bad=$(HANDOFF_BAD)/$$mode; \
+	  mkdir -p $$bad; \
+	  tclsh checks/handoff_bad_views.tcl $(HANDOFF) $$bad $$mode "$$pin" || exit 1; \
+	  ! STAGE=model CORNER=SS MODE=$$mode WORK=$(HANDOFF_CHECK) LIB=$$bad/rivoli_qrm_$${mode}_SS.lib \
+	    $(RELOAD) > $$bad/liberty.txt || exit 1; \
+	  grep -E "^FAIL handoff_model_$${mode}_SS largest difference " $$bad/liberty.txt | grep -F "input $$pin setup" || exit 1; \
+	  ! STAGE=model CORNER=SS MODE=$$mode WORK=$(HANDOFF_CHECK) LEF=$$bad/rivoli_qrm.lef \
+	    $(RELOAD) > $$bad/lef.txt || exit 1; \
+	  grep -E "^FAIL handoff_lef_pins " $$bad/lef.txt | grep -F "$$pin at" || exit 1; \
+	  ! STAGE=model CORNER=SS MODE=$$mode WORK=$(HANDOFF_CHECK) LIB=$$bad/missing.lib \
+	    $(RELOAD) > $$bad/missing.txt || exit 1; \
+	  grep -E "^FAIL handoff_model_$${mode}_SS not evaluated" $$bad/missing.txt || exit 1; \
+	done
 
 # ------------------------------------------------------------
 # Sign-off

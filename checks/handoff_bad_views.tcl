@@ -3,7 +3,7 @@
 # Liberty and LEF copies with one defect each
 # ============================================================
 
-lassign $argv views target pin
+lassign $argv views target mode pin
 
 proc read_text {path} {
   set file [open $path]
@@ -22,14 +22,15 @@ proc write_text {path text} {
 # Setup arc 20 ps later, rise and fall
 # ------------------------------------------------------------
 
-set lines [split [read_text $views/rivoli_qrm_func_SS.lib] \n]
+set lines [split [read_text $views/rivoli_qrm_${mode}_SS.lib] \n]
 set in_pin 0
 set in_setup 0
 set changed 0
 for {set index 0} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
-  if {[string match "*pin(\"$pin\")*" $line]} {
-    set in_pin 1
+  if {[string first "pin(\"" $line] >= 0} {
+    set in_pin [expr {[string first "pin(\"$pin\")" $line] >= 0}]
+    set in_setup 0
   } elseif {$in_pin && [string match "*timing_type : setup_rising;*" $line]} {
     set in_setup 1
   } elseif {$in_setup && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail]} {
@@ -40,12 +41,12 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   }
 }
 if {!$changed} {
-  error "no setup arc of $pin in the Liberty"
+  error "no setup arc of $pin in the $mode Liberty"
 }
-write_text $target/rivoli_qrm_func_SS.lib [join $lines \n]
+write_text $target/rivoli_qrm_${mode}_SS.lib [join $lines \n]
 
 # ------------------------------------------------------------
-# Pin moved by one track pitch of M4
+# Pin moved by 0.144 um, one M4 track pitch
 # ------------------------------------------------------------
 
 set lines [split [read_text $views/rivoli_qrm.lef] \n]

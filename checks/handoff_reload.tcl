@@ -8,6 +8,7 @@
 # replace the views for the model stage.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $::project_root flow scripts gate_arcs.tcl]
 
 # ------------------------------------------------------------
 # Tolerances
@@ -26,6 +27,9 @@ set signoff_tolerance 0.5
 
 # bounded by a maximum delay that ignores clock latency
 set reset_ports {rst_n s_axi_aresetn}
+
+# ports that the model of each mode is compared on
+set model_ports [dict create func * shift {scan_in* scan_out*}]
 
 set stage  [required_env STAGE]
 set corner [required_env CORNER]
@@ -49,10 +53,10 @@ proc clock_ports {} {
 }
 
 # Worst setup and hold slack of every data port, over all its paths.
-proc port_slacks {} {
+proc port_slacks {patterns} {
   set clocks [clock_ports]
   set rows {}
-  foreach port [get_ports *] {
+  foreach port [get_ports $patterns] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     if {$direction ni {input output} || $name in $clocks} {
@@ -73,7 +77,7 @@ proc port_slacks {} {
     }
   }
   if {![dict size $rows]} {
-    error "no constrained port path"
+    error "no constrained port path on [join $patterns]"
   }
   return $rows
 }
@@ -98,6 +102,7 @@ proc worst_of {rows direction check} {
 # their bound ignores clock latency, which a setup arc cannot express.
 proc largest_gap {flat model {direction ""} {check ""}} {
   set worst 0.0
+  set count 0
   set detail "none compared"
   dict for {name slack} $flat {
     lassign $name port_direction port port_check
@@ -112,12 +117,13 @@ proc largest_gap {flat model {direction ""} {check ""}} {
       continue
     }
     set gap [expr {abs([dict get $model $name] - $slack)}]
+    incr count
     if {$gap >= $worst} {
       set worst $gap
       set detail "$name [format %.2f $slack] ps flat, [format %.2f [dict get $model $name]] ps model"
     }
   }
-  return [list $worst $detail]
+  return [list $worst $detail $count]
 }
 
 proc write_rows {path rows} {
@@ -143,7 +149,12 @@ proc read_rows {path} {
 }
 
 proc corner_liberty {corner block} {
+  set directory [file join $::work liberty]
+  file mkdir $directory
   foreach library [corner_libraries $corner $block] {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      set library [unconditional_gate_arcs $library $directory]
+    }
     read_liberty $library
   }
 }
@@ -373,6 +384,10 @@ proc read_pin_list {path} {
 
 run_check $key {
   file mkdir $work
+  if {![dict exists $model_ports $mode]} {
+    error "no model ports for mode $mode"
+  }
+  set ports [dict get $model_ports $mode]
 
   switch $stage {
     signed {
@@ -409,7 +424,7 @@ run_check $key {
       figure ${key}_gap_ps [format %.2f $worst_gap]
       verdict $key [expr {$worst_gap <= $::signoff_tolerance}] \
         "[llength $paths] port paths of the sign-off reports, largest difference [format %.2f $worst_gap] ps ($detail), at most $::signoff_tolerance ps"
-      write_rows $work/signed_${mode}_$corner.tsv [port_slacks]
+      write_rows $work/signed_${mode}_$corner.tsv [port_slacks $ports]
     }
 
     flat {
@@ -432,9 +447,9 @@ run_check $key {
       close $target
 
       write_pin_list [ord::get_db_block] $work/pins.tsv
-      write_rows $work/flat_ideal_${mode}_$corner.tsv [port_slacks]
+      write_rows $work/flat_ideal_${mode}_$corner.tsv [port_slacks $ports]
       source $work/drive_${mode}_$corner.sdc
-      write_rows $work/flat_driven_${mode}_$corner.tsv [port_slacks]
+      write_rows $work/flat_driven_${mode}_$corner.tsv [port_slacks $ports]
     }
 
     model {
@@ -457,9 +472,9 @@ run_check $key {
       link_design rivoli_qrm_top
       read_sdc [required_file_path $work/top_${mode}_$corner.sdc]
 
-      set model [port_slacks]
+      set model [port_slacks $ports]
       source [required_file_path $work/drive_${mode}_$corner.sdc]
-      set model_driven [port_slacks]
+      set model_driven [port_slacks $ports]
       write_rows $work/model_ideal_${mode}_$corner.tsv $model
       write_rows $work/model_driven_${mode}_$corner.tsv $model_driven
       set flat [read_rows [required_file_path $work/flat_ideal_${mode}_$corner.tsv]]
@@ -501,10 +516,10 @@ run_check $key {
       }
 
       # every port check apart
-      lassign [largest_gap $flat $model] gap detail
+      lassign [largest_gap $flat $model] gap detail count
       figure ${key}_gap_ps [format %.2f $gap]
-      verdict $key [expr {$gap <= $::model_tolerance}] \
-        "largest difference of a port check [format %.2f $gap] ps ($detail), at most $::model_tolerance ps"
+      verdict $key [expr {$count && $gap <= $::model_tolerance}] \
+        "largest difference of a port check [format %.2f $gap] ps ($detail), over $count checks, at most $::model_tolerance ps"
       lassign [largest_gap $flat_driven $model_driven] gap detail
       figure ${key}_driven_gap_ps "[format %.2f $gap] ($detail)"
       lassign [largest_gap $flat $model output hold] gap detail
