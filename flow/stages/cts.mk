@@ -11,12 +11,13 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export QRM_FLOW_SDC           = $(SDC_FILE)
 
 # The builder balances the gate branches with copies of its root buffer,
-# which run at idle. With BUFx12f as root, run7's 99 delay buffers held idle
-# power at 15.30% after the tree. BUFx6f as root and largest tree buffer
-# gave 145 smaller ones and 13.20% on the same placement, with setup at
-# global routing as good (run7b). BUFx4f as root missed setup by 47 ps at
-# global routing (run6c).
-export CTS_BUF_LIST           = BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# which run at idle. BUFx6f as root and largest tree buffer (run8a) cut
+# idle power after the tree from 15.30% to 13.08%, but the routed block
+# failed the clock checks of sign-off: port skew of clk 63.0 ps against
+# 44.65 ps, on the coefficient writer's input registers, and clock slew
+# 60.3 ps at TT on 4 pins against 60 ps. BUFx4f as root missed setup by 47
+# ps at global routing (run6c). The tree keeps BUFx12f.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Hold is repaired with a margin at both corners, because sign-off loads
 # one corner at a time and the SRAM inputs need about 50 ps. The setup
