@@ -369,7 +369,18 @@ Chains      Clock       Length (flops)  Ports
 ==========  ==========  ==============  =========================
 
 A full shift takes 607 cycles. The scan ports keep the budgets of
-section 5.2 in shift, and the shift models carry only the scan ports.
+section 5.2 in shift. The shift models time every port whose paths stay
+constrained with scan_en and scan_mode at 1, and the hand-off check
+compares them on the scan ports.
+
+Note that the kit's clock gates carry a falling CLK to GCLK arc under the
+condition ENA + !ENA * SE. With scan_en at 1 the OpenSTA of this flow
+takes that condition as constant and disables the rising arc beside it,
+so no register behind a gate is clocked. The views, the hand-off check
+and sign-off read the sequential libraries without that condition. A
+chip-level session that times shift with the kit's libraries as shipped
+must do the same. run6's shift models were written before this was
+found and time no scan port.
 
 9. Open items
 =============
@@ -387,10 +398,15 @@ Hold                    -6.7 ps at FF, -6.1 ps at TT and -3.5 ps at SS,
 Clock window            aligned edges miss hold by 2.4 ps on the clk to
                         s_axi_aclk crossing (section 3.1)
 Idle power              16.28% of the workload, limit 15%
-Shift model check       not run: the shift reports of sign-off hold
-                        data-pin paths that the check's sessions do not find
+Shift model check       run6's shift models time no scan port (section
+                        8). Models rebuilt with the corrected libraries
+                        agree with the flat block within 0.59 ps on 64
+                        port checks
 ======================  ===================================================
 
 The ECO stage mended the setup and hold misses in its session on the
 same database, but its routing did not finish, so its database and views
-do not exist yet.
+do not exist yet. run8a, the clock tree stage of commit 6c148e6 on the
+same placement, meets setup (+13.3 ps at SS) but misses hold by 4.8 ps
+at FF and fails the port skew of clk with its BUFx6f tree
+(runs/run8.rst). Its views were not built.

@@ -504,7 +504,13 @@ AXI4-Lite port, the configuration registers and the buffer bookkeeping are
 clocked. SRAM clock pins hang on the register tree, each at the mean
 arrival of the registers within 40 um of it. A scripted step after the
 tree balances the s_axi_aclk tree to the clk tree at the crossing
-registers.
+registers. Another step delays a gate that clocks mostly port registers
+when they arrive more than half a buffer (8 ps) ahead of the mean of all
+port registers, with BUFx4f buffers at its clock pin, because the
+builder left the output stage's level buffer about 70 ps early on run6.
+Each scan input has three BUFx2 at its pin, so that its hold does not
+rest on the repair's estimate. The scan paths have about 400 ps of setup
+slack in func and 5 ns in shift.
 
 The targets of the clock tree at SS are listed below.
 

@@ -186,3 +186,43 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - not run
      - 14,687 plus 5,618
      - run6.rst
+   * - run7a
+     - 7a0e64e, run6's placed database with the tree stage of 55a191e
+     - Global route, stopped in hold repair on RSZ-3009 (a kept scan delay buffer)
+     - +14.0 at global route, setup repair
+     - not read
+     - stopped
+     - 0
+     - not run
+     - 14,687 plus 5,618
+     - run8.rst
+   * - run7b
+     - 7a0e64e, run6's placed database, run7a with a BUFx6f tree (not committed as such)
+     - Global route, stopped in hold repair on RSZ-3009; idle power 13.20% after the tree
+     - +15.4 at global route, setup repair
+     - not read
+     - stopped
+     - 0
+     - not run
+     - 14,687 plus 5,618
+     - run8.rst
+   * - run8a
+     - 7a0e64e, run6's placed database with the tree stage of 6c148e6 (BUFx6f tree)
+     - GDS without the ECO; sign-off of slack, clocks and electrical only: clocks failed (port skew 63.0 ps, clock slew 60.3 ps at TT), slack open (hold)
+     - +7.8 at global route; +13.3 at sign-off
+     - 0 at global route
+     - repaired at global route (2,517 buffers); -4.8 at sign-off (9 endpoints)
+     - 0
+     - 0 (router)
+     - 14,687 plus 5,618
+     - run8.rst
+   * - run8b
+     - 7a0e64e, run6's placed database with the tree stage of e41d08a (BUFx12f tree)
+     - Global route; detailed routing started
+     - +0.55 at global route
+     - 0 at global route
+     - repaired at global route (1,929 buffers)
+     - 0
+     - not run
+     - 14,687 plus 5,618
+     - run8.rst

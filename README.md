@@ -11,77 +11,89 @@ requantizer lanes.
 
 The block is **not signed off**. RTL freeze is declared at commit f01cda7;
 the lanes' reset distribution register (commit 7a0e64e) is the one change
-since, made to meet the fanout rule. The latest layout is run6, the flow of
-commit d5adf89 from synthesis to GDS (runs/run6.rst). Its ECO stage did
-not finish in the session (its routing stopped on DRT-1231 at an untouched
-pin and its retry was cut short), so sign-off ran on the routed database
-without the ECO (`ECO=skip`). The sign-off command gave SIGNOFF FAIL on a
-stale pending row of clocks, and, with that row removed, SIGNOFF OPEN with
-26 checks passed and slack open: every other check passes, clocks,
-routing, drc, lvs and electrical included. Slack misses by 11.0 ps of setup at SS on three input
-paths from level_ready and by up to 6.7 ps of hold on the scan input of
-the first flop of chain 9. The ECO session on the same database mended
-both (setup +3.44 ps, hold +2.45 ps) before its routing stopped.
+since, made to meet the fanout rule. The last full sign-off run is run6's
+(flow of commit d5adf89, routed database without the ECO): SIGNOFF OPEN
+with 26 checks passed and slack open, setup -11.0 ps at SS on three input
+paths from level_ready and hold -6.7 ps at FF on scan_in[9]
+(runs/run6.rst).
+
+Runs run7 and run8 (runs/run8.rst) rebuild the clock tree stage on run6's
+placement. After the tree, clock gates that clock mostly port registers
+and sit early get buffers at their clock pin, and each scan input gets a
+fixed hold delay. run8a, with a BUFx6f tree, was routed (0 violations)
+and sign-off ran on it for slack, clocks and electrical only:
+
+- setup passes, +13.3 ps at SS (the level_ready paths now pass);
+- hold misses by 4.8 ps at FF on 9 scan hops into the configuration
+  tables, 0.7 ps at TT and 0.13 ps at SS;
+- clocks fail: port skew of clk 63.0 ps at SS against 44.65 ps (the
+  coefficient writer's input registers arrive late) and clock slew 60.3
+  ps at TT on 4 pins against 60 ps;
+- idle power after its tree was 13.08%, where the BUFx12f tree gave
+  15.30%.
+
+The tree therefore keeps BUFx12f (commit e41d08a). run8b, the same flow
+with the BUFx12f tree, was in detailed routing when these figures were
+written, so no routed database of the current flow has been signed off.
 
 ![Routed layout](runs/images/routed.png)
 
 The picture is drawn from the GDS of run6 without the ECO (M3 to M7
 coloured, `make routed-image`).
 
-What changed in run6, against run5:
+Other changes since run6:
 
-- Scan chains keep the flops of one clock gate together, so 958 of 9,090
-  scan hops cross between gates instead of about 5,200. Hold repair at
-  global routing found 1,061 endpoints and inserted 1,903 buffers (run5:
-  4,563 and 4,980), and global routing took 16 minutes instead of 58.
-- Clock slew at TT is 53.9 ps against 60 ps on every clock pin (run5: 70.0
-  ps on 14 pins), and port skew of clk is 42.6 ps at SS against 44.65 ps.
-- The ECO repairs hold with a margin of 2 ps and repairs setup on the
-  SPEF. Inside the incremental router the resizer had timed with wire
-  load models and seen no setup miss.
-- The gate depth step follows buffers and stops on an inverted gate
-  clock, which a CI test shows.
-- Four mutant survivors are proved equivalent at the predictor's ports by
-  k-induction under the record order, with control mutants that fail.
+- Four more mutant survivors are proved equivalent by formal runs, each
+  with a control mutant that fails, and the older proof harnesses now
+  start with reset (`make formal`, runs/mutants). One survivor (seed 2
+  number 23, a gate clock inverted) stays argued.
+- The hand-off check runs in shift as well as func. The kit's clock gates
+  have a conditional falling arc that the installed OpenSTA takes as
+  constant with scan_en at 1, which disabled the rising clock arc behind
+  every gate, so run6's shift models timed no scan port. The views and the
+  check now read the sequential libraries without that condition, as
+  sign-off does.
 
-Still open: the slack misses above (the ECO's work, whose routing must
-finish); idle power, 16.28% on the routed database against the limit of
-15% (15.28% after the tree; a BUFx4f root buffer gave 14.12% after the
-tree but missed setup by 47.3 ps at global routing, run6c); the port-skew room of clk, 2.1 ps
-where the closure asks for 10 ps before the ECO; five mutant survivors
-argued without proof; release 1.0; and the items in signoff/pending. The
-figures of this README come from commit d5adf89 (run6) and the CI of
-commit 41387a9.
+Still open: SIGNOFF PASS on a routed database of the current flow; the
+hold misses above (the ECO's work, whose routing has not yet finished on
+any database); idle power, 16.28% on run6's routed database against 15%
+(four tree changes tried, runs/run6.rst and runs/run8.rst); the port-skew
+room of clk; one argued mutant survivor; release 1.0; and the items in
+signoff/pending. The figures of this README come from run6 (flow of
+commit d5adf89) unless marked run8a (flow of commit 6c148e6), and from
+the CI of commit e41d08a.
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
 measured figure, each with its run. run6 is the flow of commit d5adf89
 without the ECO stage (runs/run6.rst), its sign-off run made with the
-configuration of that commit, and "CI" the CI test in a clean clone of
-commit 41387a9.
+configuration of that commit. run8a is the flow of commit 6c148e6 on
+run6's placement without the ECO, with sign-off run for slack, clocks and
+electrical only (runs/run8.rst). "CI" is the CI test in a clean clone of
+commit e41d08a.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | -11.0 ps, 3 input paths from level_ready | run6, sign-off |
-| Hold at SS and FF, 8 ps | >= 0 | -6.7 ps at FF, -6.1 at TT, -3.5 at SS, scan_in[9] to its first flop | run6, sign-off |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +13.3 ps (run6: -11.0 ps on 3 input paths from level_ready) | run8a, sign-off of slack |
+| Hold at SS and FF, 8 ps | >= 0 | -4.8 ps at FF on 9 scan hops, -0.7 at TT, -0.13 at SS (run6: -6.7 ps at FF on scan_in[9]) | run8a, sign-off of slack |
 | Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 | run6, sign-off bench |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run6, sign-off bench |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run6, sign-off |
 | Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist | run6, sign-off |
 | Routing, DRC, LVS | pass | pass: 0 router violations, 0 DRC violations, GDS traced to the cells' pins | run6, sign-off |
 | Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (worst slew 309.5 ps at FF) | run6, sign-off |
-| Clock slew | <= 60 ps at TT | 53.9 ps, no pin over | run6, sign-off |
-| Clock port skew | within 5% of the period (44.65 ps) | 42.6 ps at SS, 31.0 ps at TT | run6, sign-off |
+| Clock slew | <= 60 ps at TT | 53.9 ps, no pin over (run8a, BUFx6f tree: 60.3 ps on 4 pins) | run6, sign-off |
+| Clock port skew | within 5% of the period (44.65 ps) | 42.6 ps at SS, 31.0 ps at TT (run8a, BUFx6f tree: 63.0 ps at SS) | run6, sign-off |
 | Clock insertion delay | 350 ps at SS (specification) | 344.2 ps register mean at SS, 200.4 ps at FF | run6, hand-off clock figures |
 | Stage balance of the lanes | spread < 178.6 ps at SS | 91.8 ps (stages 769 to 861 ps) | run6, checks/stage_balance.tcl |
 | Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run6, checks/lane_fanout.tcl |
 | SLVT share | <= 25% of cells | 1.98% (1,554 of 78,628 cells) | run6, checks/cell_mix.tcl |
 | Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run6, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.28% (2.777 of 17.053 mW), missed; 15.99% on run5, 11.68% on run4 | run6, checks/idle_power |
+| Idle standard-cell power | <= 15% of workload power | 16.28% (2.777 of 17.053 mW), missed; after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run6, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run6, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 41387a9 |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of e41d08a |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run6, sign-off |
 | Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run6, checks/scan_shift |
 | Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run6, checks/reset_xcheck |
@@ -94,7 +106,7 @@ timing and no separate flat-timing script is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early` (14 minutes in a clean clone) |
+| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early` (14 minutes in a clean clone of 41387a9 on an idle machine) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; `ECO=skip` finishes the routed database without the ECO |
 | `make handoff` | GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF at SS and FF, SDC, clock figures and reports of the routed block in `build/handoff` (doc/integration.rst) |
 | `make handoff-check`, `make handoff-check-test` | Reloads the LEF and Liberty around a top and compares port timing with the routed block, and its failing-input test |
@@ -103,6 +115,7 @@ timing and no separate flat-timing script is needed.
 | `make checks-sim`, `make checks-sim-test` | Scan shift through every chain, the four-state reset check and the idle power ratio on a gate-level netlist, and their failing-input tests |
 | `make image`, `make routed-image` | Draw the placed picture into `build/orfs` and the routed picture from the GDS |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
+| `make formal` | The mutant proofs of runs/mutants, each with its control mutant |
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
 
 `build/` may be a link to a folder outside the checkout; it is never
