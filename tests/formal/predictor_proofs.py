@@ -4,12 +4,11 @@
 # Formal runs on predictor mutants against the original
 # ============================================================
 
-import argparse
 import os
 import re
 import sys
 
-from sby_run import run_sby
+from sby_run import checked_run, job_arguments, write_files
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SOURCE = os.path.join(ROOT, "rtl", "qrm_predictor.sv")
@@ -176,7 +175,6 @@ def entry_select(text, name):
 
 
 def prepare(folder, name, mutant, original):
-    os.makedirs(folder, exist_ok=True)
     changed = copy(original, "predictor_mutant", mutant)
     files = {
         "predictor_reference.sv": copy(original, "predictor_reference"),
@@ -184,9 +182,7 @@ def prepare(folder, name, mutant, original):
         "entry_select.sv": entry_select(original, "entry_select_reference") + "\n" +
                            entry_select(changed, "entry_select_mutant"),
     }
-    for file, text in files.items():
-        with open(os.path.join(folder, file), "w") as handle:
-            handle.write(text)
+    write_files(folder, files)
 
 # ------------------------------------------------------------
 # Main
@@ -194,17 +190,13 @@ def prepare(folder, name, mutant, original):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Formal runs on predictor mutants.")
-    parser.add_argument("--out", required=True, help="build folder")
-    parser.add_argument("--timeout", type=int, default=540, help="seconds for each run")
-    parser.add_argument("mutants", nargs="*", default=list(CONTROL) + list(MUTANTS))
-    arguments = parser.parse_args()
+    arguments = job_arguments("Formal runs on predictor mutants.", list(CONTROL) + list(MUTANTS))
 
     with open(SOURCE) as handle:
         original = handle.read()
     everything = {**CONTROL, **MUTANTS}
     failed = 0
-    for name in arguments.mutants:
+    for name in arguments.jobs:
         mutant = everything[name]
         folder = os.path.abspath(os.path.join(arguments.out, name))
         prepare(folder, name, mutant, original)
@@ -217,13 +209,8 @@ def main():
                                 check=settings["check"], watch=mutant.get("watch", -1),
                                 held=1 if mutant.get("held") else 0,
                                 root=ROOT, folder=folder, miter=MITER)
-            verdict, seconds, trace = run_sby(folder, run, script)
-            outcome = "as expected" if verdict == expected else "NOT AS EXPECTED"
-            if verdict != expected:
-                failed += 1
-            print(f"{name:17s} {run:21s} {verdict:8s} {outcome:16s} {seconds:6.0f} s  {trace}", flush=True)
+            failed += checked_run(folder, name, run, script, expected, (17, 21))
     return 1 if failed else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

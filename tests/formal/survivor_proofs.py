@@ -4,12 +4,11 @@
 # Formal runs on lane, reader, TB map and writer survivors
 # ============================================================
 
-import argparse
 import os
 import re
 import sys
 
-from sby_run import run_sby
+from sby_run import checked_run, job_arguments, write_files
 from unit_proofs import edited, renamed
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -337,21 +336,14 @@ dffunmap
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Formal runs on lane, reader, TB map and writer survivors.")
-    parser.add_argument("--out", required=True, help="build folder")
-    parser.add_argument("--timeout", type=int, default=540, help="seconds for each run")
-    parser.add_argument("jobs", nargs="*", default=list(JOBS))
-    arguments = parser.parse_args()
+    arguments = job_arguments("Formal runs on lane, reader, TB map and writer survivors.", JOBS)
 
     failed = 0
     for name in arguments.jobs:
         job = JOBS[name]
         folder = os.path.abspath(os.path.join(arguments.out, name))
-        os.makedirs(folder, exist_ok=True)
         written = job["files"]()
-        for file, text in written.items():
-            with open(os.path.join(folder, file), "w") as handle:
-                handle.write(text)
+        write_files(folder, written)
         files = [os.path.join(folder, s) if s in written else os.path.join(ROOT, "rtl", s)
                  for s in job["sources"]]
         cut = ""
@@ -373,12 +365,8 @@ def main():
                                 parameters=" " + job["parameters"] if job.get("parameters") else "",
                                 sources=" ".join(job["sources"]), miter=miter,
                                 files="\n".join(files))
-            verdict, seconds, trace = run_sby(folder, run, script)
             expected = "PASS" if settings["mode"] == "cover" else job["expected"]
-            outcome = "as expected" if verdict == expected else "NOT AS EXPECTED"
-            if verdict != expected:
-                failed += 1
-            print(f"{name:26s} {run:14s} {verdict:8s} {outcome:16s} {seconds:6.0f} s  {trace}", flush=True)
+            failed += checked_run(folder, name, run, script, expected, (26, 14))
     return 1 if failed else 0
 
 

@@ -4,11 +4,10 @@
 # Formal runs on the divider and predictor gate mutants
 # ============================================================
 
-import argparse
 import os
 import sys
 
-from sby_run import run_sby
+from sby_run import checked_run, job_arguments, write_files
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FORMAL = os.path.join(ROOT, "tests", "formal")
@@ -118,20 +117,13 @@ dffunmap
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Formal runs on the divider and predictor gate mutants.")
-    parser.add_argument("--out", required=True, help="build folder")
-    parser.add_argument("--timeout", type=int, default=540, help="seconds for each run")
-    parser.add_argument("jobs", nargs="*", default=list(JOBS))
-    arguments = parser.parse_args()
+    arguments = job_arguments("Formal runs on the divider and predictor gate mutants.", JOBS)
 
     failed = 0
     for name in arguments.jobs:
         job = JOBS[name]
         folder = os.path.abspath(os.path.join(arguments.out, name))
-        os.makedirs(folder, exist_ok=True)
-        for file, text in job["files"]().items():
-            with open(os.path.join(folder, file), "w") as handle:
-                handle.write(text)
+        write_files(folder, job["files"]())
         miter = f"{job['top']}.sv"
         files = [os.path.join(ROOT, "rtl", "qrm_pkg.sv")] if "qrm_pkg.sv" in job["sources"] else []
         files += [os.path.join(folder, source) for source in job["sources"] if source != "qrm_pkg.sv"]
@@ -145,13 +137,8 @@ def main():
                                 parameters=job["parameters"], check=settings["check"],
                                 sources=" ".join(job["sources"]), miter=miter,
                                 files="\n".join(files))
-            verdict, seconds, trace = run_sby(folder, run, script)
-            outcome = "as expected" if verdict == settings["expected"] else "NOT AS EXPECTED"
-            if verdict != settings["expected"]:
-                failed += 1
-            print(f"{name:15s} {run:10s} {verdict:8s} {outcome:16s} {seconds:6.0f} s  {trace}", flush=True)
+            failed += checked_run(folder, name, run, script, settings["expected"], (15, 10))
     return 1 if failed else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
