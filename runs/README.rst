@@ -218,11 +218,11 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - run8.rst
    * - run8b
      - 7a0e64e, run6's placed database with the tree stage of e41d08a (BUFx12f tree)
-     - Global route; detailed routing started
-     - +0.55 at global route
+     - GDS without the ECO; sign-off of slack, clocks and electrical only: clocks and electrical pass, slack open (hold on 2 crossing endpoints); idle power 16.34%
+     - +0.55 at global route; +22.4 at sign-off
      - 0 at global route
-     - repaired at global route (1,929 buffers)
+     - repaired at global route (1,929 buffers); -3.4 at sign-off (2 endpoints, clk to s_axi_aclk)
      - 0
-     - not run
+     - 0 (router)
      - 14,687 plus 5,618
      - run8.rst

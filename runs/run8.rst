@@ -68,7 +68,7 @@ run6   none                                      not read          -10.0 ps     
 run7a  both fixes, scan delays kept from repair  -9.14 ps          +14.0 ps               stopped       RSZ-3009
 run7b  run7a with -delay_buffer_derate 0.5       no change         not run                not run       stopped in the tree
 run7b  run7a with BUFx6f root and tree buffers   -8.05 ps          +15.4 ps               stopped       RSZ-3009
-run8b  both fixes, BUFx12f tree                  -8.46 ps          +0.55 ps               1,929         being routed
+run8b  both fixes, BUFx12f tree                  -8.46 ps          +0.55 ps               1,929         routed
 run8a  both fixes, BUFx6f tree                   -3.63 ps          +7.80 ps               2,517         routed
 =====  ========================================  ================  =====================  ============  =====================
 
@@ -156,13 +156,55 @@ slew at TT just over its limit. The tree therefore returns to BUFx12f
 (commit e41d08a). The ECO on run8a was started and stopped, since it
 cannot mend the port skew.
 
-6. Not done
+6. Routed result with the BUFx12f tree
+======================================
+
+run8b, the same flow with the BUFx12f tree (the settings of commit
+e41d08a), routed with 0 violations (17,032 after the first iteration)
+and was finished without the ECO. Sign-off ran on it with ``--only
+slack,clocks,electrical``, and gave SIGNOFF PARTIAL with clocks and
+electrical passed and slack open. The figures are listed below.
+
+===============================  ==================  ==================
+Sign-off figure                  run6                run8b
+===============================  ==================  ==================
+Setup at SS                      -11.0 ps            +22.4 ps
+Hold, worst of all corners       -6.7 ps at FF       -3.4 ps at TT, 2 ends
+Port skew of clk at SS           42.6 ps             39.1 ps
+Clock slew at TT                 53.9 ps             54.3 ps
+Register mean arrival at SS      344.2 ps            345.1 ps
+Electrical                       pass                pass
+Idle power (checks/idle_power)   16.28%              16.34%
+===============================  ==================  ==================
+
+Setup passes at every corner and in both modes, and the level_ready paths
+now have 143.8 ps of slack at TT. The scan inputs pass hold. The only
+misses are two hold endpoints on the crossing from clk to s_axi_aclk, in
+the read data of the AXI4-Lite port (-2.9 ps at SS, -3.4 ps at TT, -3.2
+ps at FF)::
+
+    fail hold/func/TT: -0.00338 ns (at least 0), u_config/u_answer/q[17]$_SDFF_PP0_/QN to u_axi_slave/u_read_response/q[17]$_SDFF_PP0_/D; 2 of 19072 endpoints miss
+    port_skew/func/SS/clk: 0.039069 ns (at most 0.04465), u_coef_path/u_writer/in_kind[1]$_SDFFE_PP0P_/CLK at 0.3841, mean 0.3451
+
+The path has 55 ps from clock pin to data pin, launched behind
+u_config/u_answer's gate on clk and captured behind the AXI balance
+buffers on s_axi_aclk.
+The repair at global routing had left it at its 10 ps margin by its
+estimate. The port-skew room of clk is 5.6 ps, where the closure asks for
+10 ps. Its extreme is now a late register of the coefficient writer, which
+the port-register step cannot move.
+
+Idle power on the routed database is 16.34% (2.788 of 17.069 mW,
+checks/idle_power with the final SPEF), against 16.28% on run6.
+
+7. Not done
 ===========
 
-* run8b, the same flow with the BUFx12f tree (the settings of commit
-  e41d08a), was being routed when this record was written.
-* The full ``make signoff`` did not run on run8a, so its routing, drc,
-  lvs, power and own-check figures are not read, and neither are the
-  idle power, the hand-off views and the scan and reset checks of the
-  routed block.
-* The ECO did not run to its end on any database.
+* The full ``make signoff`` did not run on run8a or run8b, so their
+  routing, drc, lvs, power, IR and own-check figures other than idle
+  power are not read, and neither are their hand-off views and the scan
+  and reset checks of the routed block.
+* The ECO, whose two hold buffers would mend run8b's crossing misses,
+  did not run to its end on any database. Its routing restarts every
+  region of the block (about 1,000 violations after its first pass on
+  run6), and the session had no time left for it.

@@ -33,8 +33,13 @@ and sign-off ran on it for slack, clocks and electrical only:
   15.30%.
 
 The tree therefore keeps BUFx12f (commit e41d08a). run8b, the same flow
-with the BUFx12f tree, was in detailed routing when these figures were
-written, so no routed database of the current flow has been signed off.
+with the BUFx12f tree, was routed (0 violations) and signed off for the
+same three checks: clocks and electrical pass, and slack is open only on
+hold, -3.4 ps at TT on two endpoints of the clk to s_axi_aclk crossing
+(AXI read data). Setup is +22.4 ps at SS, port skew of clk 39.1 ps
+against 44.65 ps, and clock slew 54.3 ps at TT. The full sign-off run,
+with routing, DRC, LVS and the function checks, has not been made on
+either run8 database.
 
 ![Routed layout](runs/images/routed.png)
 
@@ -54,46 +59,48 @@ Other changes since run6:
   check now read the sequential libraries without that condition, as
   sign-off does.
 
-Still open: SIGNOFF PASS on a routed database of the current flow; the
-hold misses above (the ECO's work, whose routing has not yet finished on
-any database); idle power, 16.28% on run6's routed database against 15%
-(four tree changes tried, runs/run6.rst and runs/run8.rst); the port-skew
-room of clk; one argued mutant survivor; release 1.0; and the items in
-signoff/pending. The figures of this README come from run6 (flow of
-commit d5adf89) unless marked run8a (flow of commit 6c148e6), and from
-the CI of commit e41d08a.
+Still open: SIGNOFF PASS on a routed database of the current flow (the
+full sign-off run of run8b, and the ECO for its two hold misses, whose
+routing has not yet finished on any database); idle power, 16.34% on
+run8b's routed database against 15% (four tree changes tried,
+runs/run6.rst and runs/run8.rst); the port-skew room of clk (5.6 ps on
+run8b, where the closure asks for 10 ps); one argued mutant survivor;
+release 1.0; and the items in signoff/pending. The figures of this README
+come from run6 (flow of commit d5adf89) unless marked run8b (flow of
+commit 6c148e6 with the tree buffers of e41d08a) or run8a (flow of commit
+6c148e6), and from the CI of commit 0c7fd2b.
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
 measured figure, each with its run. run6 is the flow of commit d5adf89
 without the ECO stage (runs/run6.rst), its sign-off run made with the
-configuration of that commit. run8a is the flow of commit 6c148e6 on
-run6's placement without the ECO, with sign-off run for slack, clocks and
-electrical only (runs/run8.rst). "CI" is the CI test in a clean clone of
-commit e41d08a.
+configuration of that commit. run8b is the flow of commit 6c148e6 with
+the tree buffers of e41d08a, on run6's placement and without the ECO,
+with sign-off run for slack, clocks and electrical only (runs/run8.rst).
+"CI" is the CI test in a clean clone of commit 0c7fd2b.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +13.3 ps (run6: -11.0 ps on 3 input paths from level_ready) | run8a, sign-off of slack |
-| Hold at SS and FF, 8 ps | >= 0 | -4.8 ps at FF on 9 scan hops, -0.7 at TT, -0.13 at SS (run6: -6.7 ps at FF on scan_in[9]) | run8a, sign-off of slack |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +22.4 ps (run6: -11.0 ps on 3 input paths from level_ready) | run8b, sign-off of slack |
+| Hold at SS and FF, 8 ps | >= 0 | -3.4 ps at TT, -3.2 at FF, -2.9 at SS, 2 endpoints of the clk to s_axi_aclk crossing (run6: -6.7 ps at FF on scan_in[9]) | run8b, sign-off of slack |
 | Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 | run6, sign-off bench |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run6, sign-off bench |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run6, sign-off |
 | Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist | run6, sign-off |
 | Routing, DRC, LVS | pass | pass: 0 router violations, 0 DRC violations, GDS traced to the cells' pins | run6, sign-off |
-| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (worst slew 309.5 ps at FF) | run6, sign-off |
-| Clock slew | <= 60 ps at TT | 53.9 ps, no pin over (run8a, BUFx6f tree: 60.3 ps on 4 pins) | run6, sign-off |
-| Clock port skew | within 5% of the period (44.65 ps) | 42.6 ps at SS, 31.0 ps at TT (run8a, BUFx6f tree: 63.0 ps at SS) | run6, sign-off |
+| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (worst slew 269.9 ps at SS) | run8b, sign-off of electrical |
+| Clock slew | <= 60 ps at TT | 54.3 ps, no pin over (run8a, BUFx6f tree: 60.3 ps on 4 pins) | run8b, sign-off of clocks |
+| Clock port skew | within 5% of the period (44.65 ps) | 39.1 ps at SS, 26.9 ps at TT (run8a, BUFx6f tree: 63.0 ps at SS) | run8b, sign-off of clocks |
 | Clock insertion delay | 350 ps at SS (specification) | 344.2 ps register mean at SS, 200.4 ps at FF | run6, hand-off clock figures |
 | Stage balance of the lanes | spread < 178.6 ps at SS | 91.8 ps (stages 769 to 861 ps) | run6, checks/stage_balance.tcl |
 | Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run6, checks/lane_fanout.tcl |
 | SLVT share | <= 25% of cells | 1.98% (1,554 of 78,628 cells) | run6, checks/cell_mix.tcl |
 | Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run6, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.28% (2.777 of 17.053 mW), missed; after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run6, checks/idle_power |
+| Idle standard-cell power | <= 15% of workload power | 16.34% (2.788 of 17.069 mW), missed (run6: 16.28%); after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run8b, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run6, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of e41d08a |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 0c7fd2b |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run6, sign-off |
 | Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run6, checks/scan_shift |
 | Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run6, checks/reset_xcheck |
