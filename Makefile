@@ -56,8 +56,8 @@ $(eval $(call stamp,global_place,$(STAGES)/place.mk $(SCRIPTS)/scan_stitch.tcl))
 $(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(SCRIPTS)/clone_lane_drivers.tcl \
                                  $(SCRIPTS)/netlist.tcl))
 $(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
-$(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/grt_pre.tcl $(SCRIPTS)/final_pre.tcl))
-$(eval $(call stamp,eco,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl \
+$(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/grt_pre.tcl $(SCRIPTS)/grt_layers.tcl $(SCRIPTS)/final_pre.tcl))
+$(eval $(call stamp,eco,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_layers.tcl $(SCRIPTS)/clock_slew.tcl \
                         $(SCRIPTS)/hold_chains.tcl))
 
 # ------------------------------------------------------------

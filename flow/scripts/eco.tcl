@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-source $::env(QRM_SCRIPTS)/grt_pre.tcl
+source $::env(QRM_SCRIPTS)/grt_layers.tcl
 global_route -start_incremental
 
 # Inside the incremental router the resizer has no parasitics source and

@@ -1,12 +1,19 @@
 # ============================================================
 # grt_pre.tcl
-# Global routing layer capacities
+# Global routing: layer capacities and the flow's margin on clock crossings
 # ============================================================
 
-# The stock 0.25 on every layer left M2 at 41% of its tracks and M5 to M7
-# under 9%, and the crowded M2 slows detailed routing. Less M2 and M3
-# capacity moves long wires up, where they are also faster.
-set_global_routing_layer_adjustment M2    0.55
-set_global_routing_layer_adjustment M3    0.45
-set_global_routing_layer_adjustment M4    0.30
-set_global_routing_layer_adjustment M5-M7 0.15
+source $::env(QRM_SCRIPTS)/grt_layers.tcl
+
+# A path between clk and s_axi_aclk shares no clock path between launch and
+# capture, so the whole of both trees' insertion delay (about 500 ps each)
+# enters its hold check, and an error in the estimated clock wires does not
+# cancel as it does inside one tree. On run8b's routed database the crossing
+# endpoints that global routing had repaired to its 10 ps margin came out
+# 10 to 13 ps lower (u_axi_slave/u_read_response/q[17] at -3.2 ps and q[7] at
+# -2.5 ps at FF), while paths inside one clock kept their margin. Repair at
+# global routing therefore takes 12 ps more hold uncertainty on the crossings
+# in both directions: 20 ps in place of the 8 ps of the common constraints.
+# This is a margin of the flow only; the sign-off modes keep 8 ps.
+set_clock_uncertainty -hold 20 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 20 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
