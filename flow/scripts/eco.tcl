@@ -139,6 +139,16 @@ foreach net $::eco_dirty_nets {
   }
 }
 puts "ECO: wires of $touched nets cleared for routing"
+
+# When the repairs changed nothing, the routed database goes on as the
+# router wrote it. Routing it again would open every region of the block
+# for no change: after its first pass, run6's ECO router had 1,032
+# violations to mend on a database with 5 nets cleared.
+if {$added == 0 && $touched == 0} {
+  puts "ECO: nothing to repair, the routed database goes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  return
+}
 global_route -end_incremental
 
 # ------------------------------------------------------------
