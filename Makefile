@@ -107,8 +107,13 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
-# ECO=skip takes the routed database to the finishing steps as it is.
-ECO ?= run
+# The routed database goes to the finishing steps as it is, since run9's
+# passes sign-off's slack, clocks and electrical checks without the ECO.
+# ECO=run puts the ECO between them, for a database with last misses. On
+# run9 the ECO's repairs would still have added 5 slew buffers (its margin
+# of 20% against sign-off's limits), and each change opens the router on
+# the whole block.
+ECO ?= skip
 ROUTED = $(if $(filter skip,$(ECO)),$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco.odb)
 
 $(RESULTS)/5_route.odb: $(ROUTED)

@@ -25,6 +25,12 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(QRM_FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The SDC of global routing carries its extra hold margin on the clock
+# crossings (grt_pre.tcl), which the ECO must not repair: on run9's routed
+# database it read the crossings 12 ps worse than sign-off (-3.60 against
+# +8.40 ps at FF). Without the inter-clock values, the common 8 ps applies.
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+unset_clock_uncertainty -hold -from [get_clocks s_axi_aclk] -to [get_clocks clk]
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
