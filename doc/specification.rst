@@ -509,7 +509,12 @@ when they arrive more than half a buffer (8 ps) ahead of the mean of all
 port registers, with BUFx4f buffers at its clock pin, because the
 builder left the output stage's level buffer about 70 ps early on run6.
 Each scan input has three BUFx2 at its pin, so that its hold does not
-rest on the repair's estimate. The scan paths have about 400 ps of setup
+rest on the repair's estimate. The clocks share no tree, so a path
+between clk and s_axi_aclk takes the whole of both insertion delays
+into its hold check, and global routing's estimate of them came out
+about 13 ps optimistic on those paths (run8b, run9). Hold repair at
+global routing therefore takes 20 ps of uncertainty on the crossings in
+place of 8 ps; sign-off and the views keep 8 ps. The scan paths have about 400 ps of setup
 slack in func and 5 ns in shift.
 
 The targets of the clock tree at SS are listed below.
@@ -567,14 +572,14 @@ goes straight into capture flops beside the macro. Stream inputs arrive
 both sides have one register at the pin. The SRAM inputs need 50 ps of
 hold.
 
-The worst SRAM paths of run6's routed database at SS, as measured by
+The worst SRAM paths of run9's routed database at SS, as measured by
 checks/sram_paths.tcl, are listed below.
 
 ==================================  ==============  ===============
 SRAM                                Read slack      Write slack
 ==================================  ==============  ===============
-Source weights (weight read)        567.2 ps        219.4 ps
-Reciprocals 0 and 1                 595.6 ps        193.9 ps
-QP maps 0 and 1                     532.3 ps        248.2 ps
-Coefficient banks 0 to 3            444.5 ps        201.0 ps
+Source weights (weight read)        566.9 ps        220.6 ps
+Reciprocals 0 and 1                 594.3 ps        201.7 ps
+QP maps 0 and 1                     532.4 ps        243.3 ps
+Coefficient banks 0 to 3            444.5 ps        207.1 ps
 ==================================  ==============  ===============

@@ -226,3 +226,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router)
      - 14,687 plus 5,618
      - run8.rst
+   * - run9
+     - 7a0e64e, run8b's tree database with global and detailed routing of e6702a4 (12 ps more hold margin on the clock crossings)
+     - GDS without the ECO; full ``make signoff``: SIGNOFF PASS (28 checks); idle power 16.32% fails the project's own check
+     - +7.48 at global route; +17.0 at sign-off
+     - 0 at global route
+     - repaired at global route (1,982 buffers); +1.48 at sign-off (FF)
+     - 0
+     - 0 (router, DRC, LVS)
+     - 14,687 plus 5,618
+     - run9.rst

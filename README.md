@@ -9,101 +9,79 @@ requantizer lanes.
 
 ## Status
 
-The block is **not signed off**. RTL freeze is declared at commit f01cda7;
-the lanes' reset distribution register (commit 7a0e64e) is the one change
-since, made to meet the fanout rule. The last full sign-off run is run6's
-(flow of commit d5adf89, routed database without the ECO): SIGNOFF OPEN
-with 26 checks passed and slack open, setup -11.0 ps at SS on three input
-paths from level_ready and hold -6.7 ps at FF on scan_in[9]
-(runs/run6.rst).
+**SIGNOFF PASS** on run9 (runs/run9.rst): `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit d719427, with build/
+linked to run9's build folder, gave `SIGNOFF PASS rivoli_qrm: 28 passed`
+with the lock compared. run9 is run6's placement (RTL of commit 7a0e64e),
+the clock tree stage of commit 6c148e6 with the tree buffers of e41d08a,
+and global and detailed routing of commit e6702a4, without the ECO. Its
+stages' inputs are unchanged since, so the same make command on a later
+commit runs no stage again. Setup is +17.0 ps at SS and hold +1.48 ps at
+FF, with 0 router violations, DRC and LVS passing.
 
-Runs run7 and run8 (runs/run8.rst) rebuild the clock tree stage on run6's
-placement. After the tree, clock gates that clock mostly port registers
-and sit early get buffers at their clock pin, and each scan input gets a
-fixed hold delay. run8a, with a BUFx6f tree, was routed (0 violations)
-and sign-off ran on it for slack, clocks and electrical only:
-
-- setup passes, +13.3 ps at SS (the level_ready paths now pass);
-- hold misses by 4.8 ps at FF on 9 scan hops into the configuration
-  tables, 0.7 ps at TT and 0.13 ps at SS;
-- clocks fail: port skew of clk 63.0 ps at SS against 44.65 ps (the
-  coefficient writer's input registers arrive late) and clock slew 60.3
-  ps at TT on 4 pins against 60 ps;
-- idle power after its tree was 13.08%, where the BUFx12f tree gave
-  15.30%.
-
-The tree therefore keeps BUFx12f (commit e41d08a). run8b, the same flow
-with the BUFx12f tree, was routed (0 violations) and signed off for the
-same three checks: clocks and electrical pass, and slack is open only on
-hold, -3.4 ps at TT on two endpoints of the clk to s_axi_aclk crossing
-(AXI read data). Setup is +22.4 ps at SS, port skew of clk 39.1 ps
-against 44.65 ps, and clock slew 54.3 ps at TT. The full sign-off run,
-with routing, DRC, LVS and the function checks, has not been made on
-either run8 database.
+RTL freeze is declared at commit f01cda7; the lanes' reset distribution
+register (commit 7a0e64e) is the one change since, made to meet the
+fanout rule.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture is drawn from the GDS of run6 without the ECO (M3 to M7
-coloured, `make routed-image`).
+The picture is drawn from run9's GDS (M3 to M7 coloured, `make
+routed-image`).
 
-Other changes since run6:
+run8b, the run before, missed hold by 3.4 ps on two endpoints of the clk
+to s_axi_aclk crossing. Global routing's estimate of the two clock trees
+was about 13 ps optimistic on crossing paths, which share no clock path
+between launch and capture. Its hold repair now takes 12 ps more
+uncertainty on the crossings (commit e6702a4), and the worst crossing
+endpoint went from -3.2 to +8.4 ps at FF.
 
-- Four more mutant survivors are proved equivalent by formal runs, each
-  with a control mutant that fails, and the older proof harnesses now
-  start with reset (`make formal`, runs/mutants). One survivor (seed 2
-  number 23, a gate clock inverted) stays argued.
-- The hand-off check runs in shift as well as func. The kit's clock gates
-  have a conditional falling arc that the installed OpenSTA takes as
-  constant with scan_en at 1, which disabled the rising clock arc behind
-  every gate, so run6's shift models timed no scan port. The views and the
-  check now read the sequential libraries without that condition, as
-  sign-off does.
+`make signoff` still exits with an error, on one project check: idle
+power is 16.32% of the workload's standard-cell power on run9 (2.785 of
+17.066 mW) against the specification's 15%. Four clock tree changes
+were tried and are listed in signoff/pending and runs/run8.rst. The
+other project checks pass on run9, as do the reload check of the views.
 
-Still open: SIGNOFF PASS on a routed database of the current flow (the
-full sign-off run of run8b, and the ECO for its two hold misses, whose
-routing has not yet finished on any database); idle power, 16.34% on
-run8b's routed database against 15% (four tree changes tried,
-runs/run6.rst and runs/run8.rst); the port-skew room of clk (5.6 ps on
-run8b, where the closure asks for 10 ps); one argued mutant survivor;
-release 1.0; and the items in signoff/pending. The figures of this README
-come from run6 (flow of commit d5adf89) unless marked run8b (flow of
-commit 6c148e6 with the tree buffers of e41d08a) or run8a (flow of commit
-6c148e6), and from the CI of commit 0c7fd2b.
+Still open: idle power; the port-skew room of clk (5.4 ps on run9, where
+the closure asks for 10 ps); one mutant survivor (seed 2 number 23, a
+gate clock inverted) argued, not proved; the ECO's routing, which opens
+every region of the block and has not finished on any database (it is
+off by default, since run9 needs none); and the items in
+signoff/pending. The figures of this README come from run9 unless
+marked otherwise, and from the CI of commit 2a629ae.
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
-measured figure, each with its run. run6 is the flow of commit d5adf89
-without the ECO stage (runs/run6.rst), its sign-off run made with the
-configuration of that commit. run8b is the flow of commit 6c148e6 with
-the tree buffers of e41d08a, on run6's placement and without the ECO,
-with sign-off run for slack, clocks and electrical only (runs/run8.rst).
-"CI" is the CI test in a clean clone of commit 0c7fd2b.
+measured figure, each with its run. run9 is described in the status
+above and in runs/run9.rst; its sign-off run is `make signoff` in a clean
+clone of commit d719427. "CI" is the CI test in a clean clone of commit
+2a629ae.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +22.4 ps (run6: -11.0 ps on 3 input paths from level_ready) | run8b, sign-off of slack |
-| Hold at SS and FF, 8 ps | >= 0 | -3.4 ps at TT, -3.2 at FF, -2.9 at SS, 2 endpoints of the clk to s_axi_aclk crossing (run6: -6.7 ps at FF on scan_in[9]) | run8b, sign-off of slack |
-| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 | run6, sign-off bench |
-| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run6, sign-off bench |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run6, sign-off |
-| Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist | run6, sign-off |
-| Routing, DRC, LVS | pass | pass: 0 router violations, 0 DRC violations, GDS traced to the cells' pins | run6, sign-off |
-| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (worst slew 269.9 ps at SS) | run8b, sign-off of electrical |
-| Clock slew | <= 60 ps at TT | 54.3 ps, no pin over (run8a, BUFx6f tree: 60.3 ps on 4 pins) | run8b, sign-off of clocks |
-| Clock port skew | within 5% of the period (44.65 ps) | 39.1 ps at SS, 26.9 ps at TT (run8a, BUFx6f tree: 63.0 ps at SS) | run8b, sign-off of clocks |
-| Clock insertion delay | 350 ps at SS (specification) | 344.2 ps register mean at SS, 200.4 ps at FF | run6, hand-off clock figures |
-| Stage balance of the lanes | spread < 178.6 ps at SS | 91.8 ps (stages 769 to 861 ps) | run6, checks/stage_balance.tcl |
-| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run6, checks/lane_fanout.tcl |
-| SLVT share | <= 25% of cells | 1.98% (1,554 of 78,628 cells) | run6, checks/cell_mix.tcl |
-| Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run6, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.34% (2.788 of 17.069 mW), missed (run6: 16.28%); after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run8b, checks/idle_power |
-| Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run6, sign-off |
-| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 0c7fd2b |
-| Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run6, sign-off |
-| Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run6, checks/scan_shift |
-| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run6, checks/reset_xcheck |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +17.0 ps at SS (u_config/u_request to u_config/u_answer) | run9, sign-off |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF | run9, sign-off |
+| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 | run9, sign-off bench |
+| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run9, sign-off bench |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run9, sign-off |
+| Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist | run9, sign-off |
+| Routing, DRC, LVS | pass | pass: 0 router violations, 0 opens and shorts, GDS traced to the cells' pins | run9, sign-off |
+| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (worst slew 302.5 ps at FF against 320 ps, worst load 13.7 of 23.0 fF) | run9, sign-off |
+| Clock slew | <= 60 ps at TT | 54.1 ps, no pin over | run9, sign-off |
+| Clock port skew | within 5% of the period (44.65 ps) | 39.3 ps at SS, 27.0 ps at TT, 19.8 ps at FF | run9, sign-off |
+| Clock insertion delay | 350 ps at SS (specification) | 345.4 ps register mean at SS, 201.1 ps at FF | run9, hand-off clock figures |
+| Stage balance of the lanes | spread < 178.6 ps at SS | 82.2 ps (stages 777.0 to 859.2 ps) | run9, checks/stage_balance.tcl |
+| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run9, checks/lane_fanout.tcl |
+| SLVT share | <= 25% of cells | 1.71% (1,346 of 78,776 cells) | run9, checks/cell_mix.tcl |
+| Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run9, checks/cell_mix.tcl |
+| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed; after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run9, checks/idle_power |
+| Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
+| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 (run9's placement) |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 2a629ae |
+| Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run9, sign-off |
+| Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run9, checks/scan_shift |
+| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run9, checks/reset_xcheck |
+| Hand-off views | reload within a few ps of sign-off | largest model gap 0.57 ps, sign-off port paths within 0.05 ps | run9, `make handoff-check` |
 
 Every open item stands in signoff/pending with its figure. The block is
 flat, with no hardened partition, so sign-off's own timing is the flat
