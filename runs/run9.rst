@@ -156,7 +156,28 @@ buffers that balance the gate branches, and the gates' clock pins. The
 tree of run9 is run8b's, so the figure did not move. It stays a listed
 miss after four tree changes (signoff/pending, run8.rst).
 
-6. Not done
+6. Release 1.0
+==============
+
+Release 1.0 is commit 647ce05. In a clean clone of it, with build/
+linked to run9's build folder, ``make signoff SIGNOFF_ARGS=--record``
+ran no flow stage again, built the views, and gave the same verdict and
+figures as on d719427 (runs/signoff.csv unchanged)::
+
+    SIGNOFF PASS rivoli_qrm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks after it gave the same results as in sections 4
+and 5, idle power failing at 16.32%. ``signoff run
+signoff/rivoli_qrm.toml --release --out build/signoff/release`` then ran
+on the same build::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rivoli_qrm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The items that stay open are in signoff/pending: idle power, the
+port-skew room of clk, the ECO's routing and the mutant survivors.
+
+7. Not done
 ===========
 
 * The ECO stage did not run to its end on run9. It is off by default

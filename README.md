@@ -9,10 +9,13 @@ requantizer lanes.
 
 ## Status
 
-**SIGNOFF PASS** on run9 (runs/run9.rst): `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit d719427, with build/
-linked to run9's build folder, gave `SIGNOFF PASS rivoli_qrm: 28 passed`
-with the lock compared. run9 is run6's placement (RTL of commit 7a0e64e),
+**Release 1.0 is commit 647ce05**, signed off on run9
+(runs/run9.rst). In a clean clone of that commit, with build/ linked to
+run9's build folder, `make signoff SIGNOFF_ARGS=--record` gave `SIGNOFF
+PASS rivoli_qrm: 28 passed` with the lock compared, and `signoff run
+signoff/rivoli_qrm.toml --release` on the same build gave `SIGNOFF PASS
+rivoli_qrm: 29 passed`, its record check matching runs/signoff.csv. The
+same sign-off ran first on commit d719427 with the same result. run9 is run6's placement (RTL of commit 7a0e64e),
 the clock tree stage of commit 6c148e6 with the tree buffers of e41d08a,
 and global and detailed routing of commit e6702a4, without the ECO. Its
 stages' inputs are unchanged since, so the same make command on a later
