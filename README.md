@@ -50,7 +50,7 @@ gate clock inverted) argued, not proved; the ECO's routing, which opens
 every region of the block and has not finished on any database (it is
 off by default, since run9 needs none); and the items in
 signoff/pending. The figures of this README come from run9 unless
-marked otherwise, and from the CI of commit 2a629ae.
+marked otherwise, and from the CI of commit 4f42422.
 
 ## Targets and measured results
 
@@ -58,7 +58,7 @@ The targets of the specification are listed below against the latest
 measured figure, each with its run. run9 is described in the status
 above and in runs/run9.rst; its sign-off run is `make signoff` in a clean
 clone of commit d719427. "CI" is the CI test in a clean clone of commit
-2a629ae.
+4f42422.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,7 +80,7 @@ clone of commit d719427. "CI" is the CI test in a clean clone of commit
 | Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed; after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run9, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 (run9's placement) |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 2a629ae |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 4f42422 |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run9, sign-off |
 | Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run9, checks/scan_shift |
 | Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run9, checks/reset_xcheck |
@@ -94,7 +94,7 @@ timing and no separate flat-timing script is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early` (14 minutes in a clean clone of 41387a9 on an idle machine) |
+| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early` (11.5 minutes in a clean clone of 4f42422, with an ECO run beside it) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; the routed database goes to the finishing steps as it is, and `ECO=run` puts the ECO stage between them |
 | `make handoff` | GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF at SS and FF, SDC, clock figures and reports of the routed block in `build/handoff` (doc/integration.rst) |
 | `make handoff-check`, `make handoff-check-test` | Reloads the LEF and Liberty around a top and compares port timing with the routed block, and its failing-input test |
