@@ -56,8 +56,8 @@ marked otherwise, and from the CI of commit 4f42422.
 
 The targets of the specification are listed below against the latest
 measured figure, each with its run. run9 is described in the status
-above and in runs/run9.rst; its sign-off run is `make signoff` in a clean
-clone of commit d719427. "CI" is the CI test in a clean clone of commit
+above and in runs/run9.rst; its sign-off runs are `make signoff` in clean
+clones of commit d719427 and of the release commit 647ce05. "CI" is the CI test in a clean clone of commit
 4f42422.
 
 | Target | Limit | Measured | Source |
