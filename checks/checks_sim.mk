@@ -40,7 +40,7 @@ RESET  = $(SIM_BUILD)/reset_xcheck
 POWER  = $(SIM_BUILD)/idle_power
 TEST   = $(SIM_BUILD)/test
 
-.PHONY: checks-sim checks-sim-test scan-shift reset-xcheck idle-power idle-power-analysis
+.PHONY: checks-sim checks-sim-test scan-shift reset-xcheck idle-power idle-power-analysis idle-power-breakdown
 
 checks-sim:
 	@status=0; \
@@ -162,6 +162,16 @@ idle-power-analysis:
 	  grep -E '^(ACTIVITY|POWER|FIGURE|PASS|FAIL)' $(POWER_REPORTS)/power.log; \
 	  grep -q '^PASS idle_power_ratio' $(POWER_REPORTS)/power.log || { grep -q '^FAIL' $(POWER_REPORTS)/power.log || \
 	  echo "FAIL idle_power_ratio the power analysis did not finish, see $(POWER_REPORTS)/power.log"; exit 1; }
+
+# Idle power by group of cells (tree buffers, delay buffers, gates, SRAM
+# taps, flops, other), from the activity of idle-power. A report only.
+idle-power-breakdown:
+	@mkdir -p $(POWER_REPORTS)
+	@POWER_ODB=$(SIM_ODB) POWER_SDC=$(POWER_SDC) SPEF=$(SPEF) ACTIVITY_NETS=$(POWER)/activity_nets.txt \
+	  WORKLOAD_ACTIVITY=$(WORKLOAD_ACTIVITY) IDLE_ACTIVITY=$(IDLE_ACTIVITY) \
+	  POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_REPORTS=$(POWER_REPORTS) \
+	  $(OPENROAD) -threads $(THREADS) checks/idle_power/breakdown.tcl > $(POWER_REPORTS)/breakdown.log 2>&1; \
+	  status=$$?; grep -E '^IDLE ' $(POWER_REPORTS)/breakdown.log; exit $$status
 
 # ------------------------------------------------------------
 # Checks of the checks

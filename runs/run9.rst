@@ -153,7 +153,25 @@ although the sign-off command passed::
 Idle power is 16.32% of the workload's standard-cell power (run8b
 16.34%), of which the clock is 2.561 mW: the ungated trunk, the delay
 buffers that balance the gate branches, and the gates' clock pins. The
-tree of run9 is run8b's, so the figure did not move. It stays a listed
+tree of run9 is run8b's, so the figure did not move. The idle power by
+group of cells (``make idle-power-breakdown``, checks/idle_power/
+breakdown.tcl, on run9's routed database and idle activity) is::
+
+    IDLE clock_gates            284 cells   0.1193 mW
+    IDLE delay_buffers           60 cells   0.6261 mW
+    IDLE flops                 9134 cells   0.1263 mW
+    IDLE other               170336 cells   0.4937 mW
+    IDLE sram_taps               46 cells   0.1779 mW
+    IDLE tree_behind_gates      222 cells   0.0018 mW
+    IDLE tree_leaves            291 cells   0.8419 mW
+    IDLE tree_trunk             853 cells   0.3755 mW
+    IDLE axi_balance             15 cells   0.0234 mW
+    IDLE total                              2.7859 mW
+
+The tree behind the gates is quiet at idle. The leaves ahead of the
+gates, the delay buffers and the trunk take 1.84 mW, and the SRAM clock
+taps, which hang on the ungated tree, 0.18 mW. Meeting 15% needs 0.225
+mW less. It stays a listed
 miss after four tree changes (signoff/pending, run8.rst).
 
 6. Release 1.0

@@ -101,6 +101,7 @@ timing and no separate flat-timing script is needed.
 | `make signoff` | Rebuilds everything, builds the views, runs `signoff run signoff/rivoli_qrm.toml` in both modes, the project's own checks and the reload check of the views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make checks-sta`, `make checks-sta-test` | Stage balance, lane fanout, SLVT share, gated flops, clock tree, utilization and the SRAM path report on a database, and their failing-input tests |
 | `make checks-sim`, `make checks-sim-test` | Scan shift through every chain, the four-state reset check and the idle power ratio on a gate-level netlist, and their failing-input tests |
+| `make idle-power-breakdown` | Idle power by group of cells (tree, delay buffers, gates, SRAM taps, flops), a report after `idle-power` |
 | `make image`, `make routed-image` | Draw the placed picture into `build/orfs` and the routed picture from the GDS |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
 | `make formal` | The mutant proofs of runs/mutants, each with its control mutant |
