@@ -8,7 +8,10 @@ SHELL       := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK      ?= build/orfs
-NUM_CORES ?= 4
+# Placement, the tree, repair and routing give the same database only at
+# the same thread count, so the count is part of every stage's stamp. The
+# release is built with fourteen threads.
+NUM_CORES ?= 14
 
 # The platform sets DONT_USE_CELLS in its own config, so the list goes on the
 # command line. DFFHQx4 is barred because it has no scan twin, and SDFH is
@@ -33,7 +36,8 @@ STAGES  = flow/stages
 RTL     = $(wildcard rtl/*.sv)
 SDC     = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes formal image routed-image \
+.PHONY: synth floorplan place cts grt eco route final gds handoff signoff placed-timing ci lanes sram-capture formal image \
+        routed-image \
         ci-flow ci-function ci-layout check-placed check-placed-test gate-depth-test FORCE
 
 # ------------------------------------------------------------
@@ -45,7 +49,7 @@ SDC     = $(wildcard constraints/*.sdc)
 define stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(2) | sha1sum > $$@.new
+	@(cat $(2); echo threads $(NUM_CORES)) | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -161,7 +165,7 @@ ci:
 	python3 tests/product_row_check.py | tail -1
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-layout > build/ci-layout.log 2>&1; layout=$$?; \
+	$(MAKE) --no-print-directory ci-layout NUM_CORES=8 > build/ci-layout.log 2>&1; layout=$$?; \
 	wait $$function; function=$$?; \
 	cat build/ci-function.log build/ci-layout.log; \
 	echo "ci: function checks exit $$function, layout steps exit $$layout"; \
@@ -169,6 +173,7 @@ ci:
 
 ci-function:
 	signoff run signoff/rivoli_qrm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory sram-capture
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -188,6 +193,10 @@ placed-timing: $(RESULTS)/3_place.odb
 lanes:
 	bash tests/lanes/run.sh
 
+# the top bench with the SRAM clocks ungated, and with read data a cycle late
+sram-capture:
+	bash tests/sram_capture/run.sh
+
 # mutant proofs, each with its control mutant
 formal:
 	status=0; \
@@ -198,9 +207,9 @@ formal:
 
 PYTHON_EXE ?= python3
 
-routed-image: $(RESULTS)/6_final.gds
-	$(PYTHON_EXE) $(SCRIPTS)/routed_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  runs/images/routed.png 900
+routed-image: $(RESULTS)/6_final.odb
+	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/routed_boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_routed.tcl
+	$(PYTHON_EXE) $(SCRIPTS)/routed_image.py $(WORK)/routed_boxes.txt runs/images/routed.png 900
 
 image: $(RESULTS)/3_3_place_gp.odb
 	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl

@@ -29,8 +29,9 @@ checks-sta:
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=SS $(CHECK_RUN) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_tree_ss.txt || status=1; \
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=FF $(CHECK_RUN) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_tree_ff.txt || status=1; \
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=SS $(CHECK_RUN) checks/sram_paths.tcl > $(CHECKS_OUT)/sram_paths.txt || status=1; \
+	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) CORNER=FF $(CHECK_RUN) checks/sram_paths.tcl > $(CHECKS_OUT)/sram_paths_ff.txt || status=1; \
 	grep -h -E "^(FIGURE|PASS|FAIL) " $(addprefix $(CHECKS_OUT)/,stage_balance.txt lane_fanout.txt \
-	  cell_mix.txt clock_tree_ss.txt clock_tree_ff.txt sram_paths.txt); \
+	  cell_mix.txt clock_tree_ss.txt clock_tree_ff.txt sram_paths.txt sram_paths_ff.txt); \
 	exit $$status
 
 # ------------------------------------------------------------

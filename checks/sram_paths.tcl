@@ -1,6 +1,6 @@
 # ============================================================
 # sram_paths.tcl
-# Worst read and write path of each SRAM
+# Worst read, write and hold path of each SRAM
 # ============================================================
 
 # Environment: ODB, optional SPEF, CORNER (SS or FF).
@@ -47,11 +47,11 @@ run_check sram_paths {
         lappend inputs $pin
       }
     }
-    foreach {side pins option} [list read $outputs -through write $inputs -to] {
+    foreach {side pins option delay} [list read $outputs -through max write $inputs -to max hold $inputs -to min] {
       if {![llength $pins]} {
         error "$name has no $side pins"
       }
-      set paths [find_timing_paths $option $pins -path_delay max -group_path_count 1]
+      set paths [find_timing_paths $option $pins -path_delay $delay -group_path_count 1]
       if {![llength $paths]} {
         error "no timed $side path at $name"
       }
@@ -60,7 +60,7 @@ run_check sram_paths {
       set slack [get_property $path slack]
       set label [plain_name $name]
       puts [format "%-44s %-6s %10.1f  %s" $label $side $slack [get_full_name [get_property $path endpoint]]]
-      figure "sram_${side}_slack:$label" [format %.1f $slack]
+      figure "sram_${side}_slack_[string tolower $corner]:$label" [format %.1f $slack]
     }
   }
   puts ""

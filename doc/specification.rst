@@ -440,7 +440,9 @@ two-stage synchronizer of flops without asynchronous clear in each clock
 that it reaches, so that assertion and release are both synchronous. All
 other flops use the synchronized resets synchronously and map to scan
 flops. Every clock-gate enable is ORed with its domain's reset, so a
-reset reaches the flops behind a closed gate. The requantizer lanes take
+reset reaches the flops behind a closed gate. The SRAM gates are the
+exception: their enable is the macro's access enable alone, since a
+macro has no reset of its own and needs an edge only for an access. The requantizer lanes take
 the core reset one cycle later, from a distribution register after the
 synchronizer. That register is a scan flop, and placement clones it like
 the lanes' other feeders to keep each copy within the fanout limit. The
@@ -501,8 +503,27 @@ low, so the moved gate passes exactly the edges that the pair passed. Unit
 gates left without loads are removed (the coefficient datapath, the
 weight fetch and the writer's collect gate). Between pictures only the
 AXI4-Lite port, the configuration registers and the buffer bookkeeping are
-clocked. SRAM clock pins hang on the register tree, each at the mean
-arrival of the registers within 40 um of it. A scripted step after the
+clocked. Each SRAM wrapper clocks its macro through a gate of its own,
+whose enable is the macro's access enable (ce_in), so the macro sees a
+rising edge in exactly the cycles in which it reads or writes. That gate
+sits beside the macro's clock pin and hangs on the register tree at a
+point early enough for the macro to be clocked at the mean arrival of the
+registers within 40 um of it. BUFx4f cells between the gate and the pin
+make up the rest of that delay, so they stop with the gate.
+
+The tree builder balances each gate's branch against the latest branch
+with chains of copies of its root buffer (BUFx12f) ahead of the gates,
+where they run at idle. A step after the tree keeps the last buffer of
+each chain, which drives the gates, and replaces its inner buffers with
+BUFx2 RVT cells of the same total delay, which take about a fifth of the
+energy each. Delay behind the gates would stop at idle, but a gate with
+its balancing delay behind it sees its clock earlier than the registers
+that launch its enable by that delay, and at least 40 of 274 gates could
+not pay it in enable setup on run10's tree. At idle the clock runs on the
+tree up to the gates' clock pins, on the chains and on the ungated
+registers. Where an SRAM gate's enable would be left with less than
+20 ps of setup slack by the chain behind it, the part of the chain that
+the enable cannot pay goes ahead of the gate. A scripted step after the
 tree balances the s_axi_aclk tree to the clk tree at the crossing
 registers. Another step delays a gate that clocks mostly port registers
 when they arrive more than half a buffer (8 ps) ahead of the mean of all
@@ -531,10 +552,12 @@ Port-register skew of clk, from the mean   34.6 ps   5% of the period
                                                      for repair and the ECO
 =========================================  ========  ==========================
 
-With one level of gates the tree builder balances the branches with few
-delay buffers. Run4, with up to three gates in series, had a mean
-insertion delay of 470 to 500 ps and 181 delay buffers, which no gate
-stops at idle.
+With one level of gates the branches need little balancing delay. Run4,
+with up to three gates in series, had a mean insertion delay of 470 to
+500 ps and 181 delay buffers, which no gate stopped at idle. On run9 the
+builder's 60 delay buffers ahead of the gates and the 46 buffers ahead of
+the SRAM clock pins drew 0.80 mW of the 2.79 mW of idle power, which is
+why the first are now slow cells and the second sit behind gates.
 
 Idle power is the standard-cell power at TT, clock tree included, of the
 bench's idle run (configuration written, then both clocks running with no

@@ -325,6 +325,7 @@ module qrm_coef_path
 
     qrm_sram_256x64 u_coef (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_write[b] | read_here),
       .write      (bank_write[b]),
       .address    (address),
@@ -432,6 +433,7 @@ module qrm_coef_path
   // configuration writes come only while the reader is idle
   qrm_sram_256x64 u_src_weight (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (src_weight_write | weight_read),
     .write      (src_weight_write),
     .address    (src_weight_write ? src_weight_address : weight_address),
@@ -441,6 +443,7 @@ module qrm_coef_path
 
   qrm_sram_256x64 u_recip0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (recip_write[0] | recip_read[0]),
     .write      (recip_write[0]),
     .address    (recip_write[0] ? recip_address : recip0_address),
@@ -450,6 +453,7 @@ module qrm_coef_path
 
   qrm_sram_256x64 u_recip1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (recip_write[1] | recip_read[1]),
     .write      (recip_write[1]),
     .address    (recip_write[1] ? recip_address : recip1_address),

@@ -141,6 +141,7 @@ module qrm_qp_path
 
   qrm_sram_256x32 u_qpmap0 (
     .clk        (mapper_clk),
+    .scan_en    (scan_en),
     .enable     (map_enable[0]),
     .write      (map_write[0]),
     .address    (map0_address),
@@ -150,6 +151,7 @@ module qrm_qp_path
 
   qrm_sram_256x32 u_qpmap1 (
     .clk        (mapper_clk),
+    .scan_en    (scan_en),
     .enable     (map_enable[1]),
     .write      (map_write[1]),
     .address    (map1_address),

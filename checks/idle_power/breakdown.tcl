@@ -7,8 +7,11 @@
 # it), reads the libraries, database, SDC and parasitics as power.tcl does,
 # annotates the idle activity, and sums the power of each group of cells:
 # the tree builder's buffers (clkbuf_), its delay buffers (delaybuf_), the
-# AXI balance buffers, the clock gates, the flops, the SRAM clock taps and
-# everything else. It writes a report of each group into POWER_REPORTS.
+# tree stage's slow cells in their chains (balance_delay_), the SRAM chain
+# cells moved ahead of their gates (enable_delay_), the port register gate
+# buffers (port_clock_), the AXI balance buffers, the clock gates, the
+# flops, the SRAM clock taps and everything else. It writes a report of each group
+# into POWER_REPORTS.
 
 set script [file join [file dirname [info script]] power.tcl]
 set channel [open $script]
@@ -25,12 +28,21 @@ annotate $names $idle
 
 array set members {}
 foreach inst [get_cells *] {
-  set name   [get_full_name $inst]
+  # A cell of the tree can sit in a module, and its own name can carry a
+  # clock net's path, so the name is taken from the first known prefix.
+  set name [get_full_name $inst]
+  regexp {(?:^|/)((?:clkbuf|delaybuf|balance_delay|enable_delay|port_clock|axi_balance|sram_clock|sram_drive)_.*)$} $name -> name
   set master [get_property $inst ref_name]
   if {[string match fakeram* $master]} {
     continue
   } elseif {[regexp {^delaybuf_} $name]} {
     set group delay_buffers
+  } elseif {[regexp {^balance_delay_} $name]} {
+    set group balance_delays
+  } elseif {[regexp {^enable_delay_} $name]} {
+    set group enable_delays
+  } elseif {[regexp {^port_clock_} $name]} {
+    set group port_delays
   } elseif {[regexp {^clkbuf_.*gated} $name]} {
     set group tree_behind_gates
   } elseif {[regexp {^clkbuf_leaf_} $name]} {
@@ -39,7 +51,7 @@ foreach inst [get_cells *] {
     set group tree_trunk
   } elseif {[regexp {^axi_balance} $name]} {
     set group axi_balance
-  } elseif {[regexp {sram_clock} $name]} {
+  } elseif {[regexp {^sram_(clock|drive)_} $name]} {
     set group sram_taps
   } elseif {[string match ICG* $master]} {
     set group clock_gates

@@ -1,9 +1,12 @@
 # ============================================================
 # cts_post.tcl
-# SRAM clocks, AXI tree balance and repair after the tree
+# Gate balance, SRAM clocks, AXI balance and repair
 # ============================================================
 
 set block [ord::get_db_block]
+
+# the builder's tree, before the steps below
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # ------------------------------------------------------------
 # Timing with the tree built
@@ -74,15 +77,290 @@ proc ::port_loads {port_name} {
 set delay_serial 0
 set delay_cell   BUFx4f_ASAP7_75t_L
 
+# clock gate that a register clock pin is clocked from, through the tree's
+# buffers, or "" for a register on the ungated tree
+proc ::clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# ------------------------------------------------------------
+# Balancing delay cells
+# ------------------------------------------------------------
+
+# The tree builder balances the gate branches with chains of copies of its
+# root buffer (BUFx12f) ahead of the gates, where they run at idle, and the
+# largest cell spends the most power for each ps of delay. Each chain keeps
+# its last buffer, which drives the gates, and its inner buffers give way
+# to BUFx2 RVT cells of the same delay, which take about a fifth of the
+# energy each. Putting the delay behind the
+# gates instead was tried on run10's tree, and at least 40 of its 274 gates
+# (the lanes, the reader, the output stage and the TB map among them) were
+# left with less than 20 ps of enable setup slack, down to -184 ps, because
+# a gate with the delay behind it sees its clock that much earlier than the
+# registers that launch its enable.
+
+# Takes a buffer out: its loads go to its input net.
+proc ::unbuffer {inst} {
+  set input  ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    utl::error FLW 935 "buffer [$inst getName] has no input or output net"
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc ::inst_location {inst} {
+  lassign [$inst getLocation] x y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+
+# The delay buffer that a buffer's output drives alone, or "".
+proc ::inner_load {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {(^|/)delaybuf_[^/]*$} [[lindex $loads 0] getName]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+# chains: each inner buffer with the buffer that its run ends on
+set ends {}
+set inner {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)delaybuf_[^/]*$} [$inst getName]] && [inner_load $inst] ne ""} {
+    lappend inner $inst
+  }
+}
+foreach inst $inner {
+  set end [inner_load $inst]
+  while {[inner_load $end] ne ""} {
+    set end [inner_load $end]
+  }
+  dict lappend ends [$end getName] $inst
+}
+
+set slow_cell  BUFx2_ASAP7_75t_R
+set slow_delay 26.0
+set wanted {}
+dict for {end_name cells} $ends {
+  set start [lindex $cells 0]
+  foreach cell $cells {
+    set driver ""
+    foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $cells $driver] < 0} {
+      set start $cell
+    }
+  }
+  dict set wanted $end_name [list [expr {[pin_latency $end_name/A] - [pin_latency [$start getName]/A]}] \
+    [$start getName] [llength $cells]]
+}
+foreach inst $inner {
+  unbuffer $inst
+}
+estimate_parasitics -placement
+
+# slow cells ahead of a chain's last buffer, nearest it first
+proc ::slow_cells {end_name} {
+  set block [ord::get_db_block]
+  set cells {}
+  set walk [$block findInst $end_name]
+  while {1} {
+    set driver ""
+    foreach iterm [[[$walk findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {(^|/)balance_delay_[^/]*$} [$driver getName]]} {
+      return $cells
+    }
+    lappend cells $driver
+    set walk $driver
+  }
+}
+
+# delay from the first slow cell's input to the last buffer's input
+proc ::chain_delay {end_name} {
+  set cells [slow_cells $end_name]
+  if {![llength $cells]} {
+    return 0.0
+  }
+  return [expr {[pin_latency $end_name/A] - [pin_latency [[lindex $cells end] getName]/A]}]
+}
+
+# cells of the block whose own name starts with a prefix, in any module
+proc ::count_cells {prefix} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "(^|/)${prefix}\[^/\]*\$" [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each round sets a chain's cell count from its measured delay per cell,
+# removals first, since the estimate must follow them before any insertion.
+for {set round 0} {$round < 3} {incr round} {
+  set changes {}
+  dict for {end_name entry} $wanted {
+    lassign $entry delay start_name count
+    set cells [slow_cells $end_name]
+    set have [llength $cells]
+    set each [expr {$have ? [chain_delay $end_name] / $have : $slow_delay}]
+    set need [expr {max(0, int($delay / $each + 0.5))}]
+    if {$need != $have} {
+      dict set changes $end_name [expr {$need - $have}]
+    }
+  }
+  if {![dict size $changes]} {
+    break
+  }
+  dict for {end_name change} $changes {
+    if {$change < 0} {
+      foreach cell [lrange [slow_cells $end_name] 0 [expr {-$change - 1}]] {
+        unbuffer $cell
+      }
+    }
+  }
+  estimate_parasitics -placement
+  dict for {end_name change} $changes {
+    if {$change > 0} {
+      delay_loads [get_pins $end_name/A] $change $slow_cell balance_delay [inst_location [$block findInst $end_name]]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Balancing round %d: %d of %d chains changed, %d %s cells in all" $round [dict size $changes] \
+    [dict size $wanted] [count_cells balance_delay_] $slow_cell]
+}
+
+# each chain's delay against the builder's
+set errors {}
+dict for {end_name entry} $wanted {
+  lassign $entry delay start_name count
+  lappend errors [list [expr {[chain_delay $end_name] - $delay}] $end_name $count \
+    [llength [slow_cells $end_name]] $delay]
+}
+set errors [lsort -real -index 0 $errors]
+puts [format "Balancing: %d inner BUFx12f of %d chains now %d %s, chain delay off by %.1f to %.1f ps" \
+  [llength $inner] [dict size $wanted] [count_cells balance_delay_] $slow_cell \
+  [lindex $errors 0 0] [lindex $errors end 0]]
+foreach entry $errors {
+  puts [format "  %6.1f ps  %-40s %2d BUFx12f to %2d cells, %.1f ps" {*}$entry]
+}
+
+# The chains' last buffers and the single delay buffers drive groups of
+# gates, mostly within a few um. Each goes down to BUFx4f, or else BUFx6f,
+# where the mean clock arrival at its loads moves by 8 ps at most.
+proc ::load_latency {inst} {
+  set values {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend values [pin_latency "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+  }
+  return [mean $values]
+}
+
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)delaybuf_[^/]*$} [$inst getName]]} {
+    dict set drivers [$inst getName] [load_latency $inst]
+  }
+}
+set original [[$block findInst [lindex [dict keys $drivers] 0]] getMaster]
+set pending [dict keys $drivers]
+foreach size {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+  set master [[ord::get_db] findMaster $size]
+  foreach name $pending {
+    [$block findInst $name] swapMaster $master
+  }
+  estimate_parasitics -placement
+  set failed {}
+  foreach name $pending {
+    if {abs([load_latency [$block findInst $name]] - [dict get $drivers $name]) > 8.0} {
+      lappend failed $name
+    }
+  }
+  puts [format "Balancing: %d of %d delay buffers as %s" \
+    [expr {[llength $pending] - [llength $failed]}] [dict size $drivers] $size]
+  set pending $failed
+}
+foreach name $pending {
+  [$block findInst $name] swapMaster $original
+}
+estimate_parasitics -placement
+puts "Balancing: [llength $pending] delay buffers kept as [$original getName]"
+
 # ------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------
 
 # Each SRAM is clocked with the mean of the registers within 40 um of its
 # clock pin, so that its inputs keep their setup time and its outputs their
-# hold time. Its clock pin, off the tree since the hook before it, takes the
-# nearest net of its own clock's tree whose driver is at least 40 ps earlier
-# than that, and buffers make up the rest.
+# hold time. Its gate, off the tree since the hook before it, goes beside
+# the macro's clock pin and takes a net of the register tree early enough
+# for that, and buffers between the gate and the pin make up the rest, so
+# that they stop with the gate.
 proc ::tree_nets {net} {
   set nets {}
   set pending [list $net]
@@ -143,118 +421,130 @@ proc ::sram_target {inst} {
   return [list [mean $around] [llength $around]]
 }
 
-# SRAMs behind a clock gate get a copy of the gate beside them, tapped
-# early enough on the clock tree. The gate itself sits among its flops and
-# drives their tree, and in run5 the QP maps' long wires on its output made
-# them 66 and 148 ps late and slowed its flops too.
-set gated {}
-foreach entry $::sram_clock_nets {
-  lassign $entry inst_name net_name
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend gated [[$iterm getInst] getName] $inst_name
-    }
-  }
-}
-set root_nets [tree_nets [[$block findBTerm clk] getNet]]
-dict for {gate_name srams} $gated {
-  set gate   [$block findInst $gate_name]
-  set copy   [odb::dbInst_create $block [$gate getMaster] ${gate_name}_sram]
-  set output [odb::dbNet_create $block ${gate_name}_sram_clk]
-  foreach pin {ENA SE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  [$copy findITerm GCLK] connect $output
-
-  set x 0
-  set y 0
-  set targets {}
-  foreach sram $srams {
-    set pin [[$block findInst $sram] findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-    $pin connect $output
-    lappend targets [lindex [sram_target [$block findInst $sram]] 0]
-  }
-  set x [expr {$x / [llength $srams]}]
-  set y [expr {$y / [llength $srams]}]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
-  estimate_parasitics -placement
-  set delay  [expr {[pin_latency "[lindex $srams 0]/clk"] - [pin_latency "[$copy getName]/CLK"]}]
-  set wanted [expr {[tcl::mathfunc::min {*}$targets] - $delay - 40.0}]
-
+# the tree net nearest a point, among nets whose driver is earlier than
+# latest, preferring one no more than window ps earlier; "" if none
+proc ::tap_net {nets x y latest window} {
   set best ""
   set best_distance 1e30
-  foreach net $root_nets {
+  set near ""
+  set near_distance 1e30
+  foreach net $nets {
     lassign [driver_timing $net] net_x net_y latency
+    if {$latency >= $latest} {
+      continue
+    }
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$latency < $wanted && $distance < $best_distance} {
+    if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+    if {$latency >= $latest - $window && $distance < $near_distance} {
+      set near $net
+      set near_distance $distance
+    }
   }
-  if {$best ne ""} {
-    [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect $best
-  }
-  foreach sram $srams {
-    [[$block findInst $sram] findITerm clk] disconnect
-  }
-  set ::sram_clock_nets [lmap entry $::sram_clock_nets {
-    expr {[lindex $entry 0] in $srams ? [list [lindex $entry 0] [$output getName]] : $entry}
-  }]
-  puts [format "SRAM gate %s copied for %d SRAMs, %.1f ps to them, clock input on %s" \
-    $gate_name [llength $srams] $delay [[[$copy findITerm CLK] getNet] getName]]
+  return [expr {$near ne "" ? $near : $best}]
 }
 
-foreach entry $::sram_clock_nets {
-  lassign $entry inst_name net_name
-  set inst      [$block findInst $inst_name]
+set sram_delay_cell BUFx4f_ASAP7_75t_L
+set behind {}
+
+# inserts the driver of a macro's clock pin and returns its name
+proc ::sram_driver {pin_name location} {
+  global delay_serial
+  incr delay_serial
+  set name sram_drive_$delay_serial
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -location $location -load_pins [get_pins $pin_name] \
+    -buffer_name $name -net_name sram_drive_net_$delay_serial
+  # the buffer can take the macro's module path
+  foreach iterm [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] getName]]
+    }
+  }
+  utl::error FLW 940 "no driver on $pin_name after inserting $name"
+}
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set property [odb::dbStringProperty_find $inst sram_clock]
+  if {$property eq "NULL"} {
+    utl::error FLW 936 "SRAM [$inst getName] has no record of its clock gate"
+  }
+  lassign [$property getValue] gate_name net_name
+  incr sram_count
+  set inst_name [$inst getName]
+  set gate      [$block findInst $gate_name]
+  set root_net  [$block findNet $net_name]
+  if {$root_net eq "NULL"} {
+    utl::error FLW 934 "clock net $net_name of SRAM gate $gate_name is gone"
+  }
   set clock_pin [$inst findITerm clk]
   set pin_name  "$inst_name/clk"
+  $clock_pin connect [[$gate findITerm GCLK] getNet]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   lassign [sram_target $inst] target register_count
-
-  set best ""
-  set best_distance 1e30
-  foreach net [tree_nets [$block findNet $net_name]] {
-    lassign [driver_timing $net] x y latency
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$latency < $target - 40.0 && $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  # with no net early enough, the earliest one
-  if {$best eq ""} {
-    set earliest 1e30
-    foreach net [tree_nets [$block findNet $net_name]] {
-      set latency [lindex [driver_timing $net] 2]
-      if {$latency < $earliest} {
-        set best $net
-        set earliest $latency
-      }
-    }
-  }
-  $clock_pin connect $best
 
   # the pins face west in R0 and east in MY
   set side [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
   set outside [list [expr {$pin_x / double($units) + $side}] [expr {$pin_y / double($units)}]]
+  $gate setLocation [expr {int(([lindex $outside 0] + ($side < 0 ? -1.0 : 0.0)) * $units)}] $pin_y
+  $gate setPlacementStatus PLACED
+
+  # The macro's clock pin takes 25 fF, too much for the gate, so a BUFx6f
+  # beside the pin drives it. The chain cells go ahead of that driver.
+  estimate_parasitics -placement
+  set driver_name [lindex [sram_driver $pin_name $outside] 0]
+
+  # The nearest tree net early enough by a margin for the gate and its wire;
+  # where the macro still comes out late, a wider margin.
+  set nets [tree_nets $root_net]
+  set tap ""
+  foreach margin {60.0 90.0 120.0 150.0} {
+    set candidate [tap_net $nets $pin_x $pin_y [expr {$target - $margin}] 48.0]
+    if {$candidate eq ""} {
+      break
+    }
+    if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+      [$gate findITerm CLK] disconnect
+    }
+    [$gate findITerm CLK] connect $candidate
+    set tap $candidate
+    estimate_parasitics -placement
+    if {[pin_latency $pin_name] <= $target} {
+      break
+    }
+  }
+  if {$tap eq ""} {
+    # with no net early enough, the earliest one
+    set earliest 1e30
+    foreach net $nets {
+      set latency [lindex [driver_timing $net] 2]
+      if {$latency < $earliest} {
+        set tap $net
+        set earliest $latency
+      }
+    }
+    [$gate findITerm CLK] connect $tap
+  }
+
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set latency [pin_latency $pin_name]
     set count [expr {int(($target - $latency) / 16.0)}]
-    puts [format "SRAM %-40s on %-32s latency %.1f ps, %d registers around at %.1f ps" \
-      $inst_name [[$clock_pin getNet] getName] $latency $register_count $target]
+    puts [format "SRAM %-40s gate on %-32s latency %.1f ps, %d registers around at %.1f ps" \
+      $inst_name [$tap getName] $latency $register_count $target]
     if {$count < 1} {
       break
     }
-    delay_loads [get_pins $pin_name] $count $delay_cell sram_clock $outside
+    delay_loads [get_pins $driver_name/A] $count $sram_delay_cell sram_clock $outside
+    dict incr behind $gate_name $count
   }
+}
+if {$sram_count != 9} {
+  utl::error FLW 937 "$sram_count SRAMs clocked, where the block has 9"
 }
 
 # ------------------------------------------------------------
@@ -272,38 +562,6 @@ foreach entry $::sram_clock_nets {
 # clock pin until it is within half a buffer of that mean. A gate with few
 # port registers among many is left alone, since its other registers
 # would move with them.
-
-# clock gate or port that a register clock pin is clocked from, through the
-# tree's buffers
-proc ::clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set input ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal]} {
-        set input $candidate
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
 
 # clock pins of the registers on port paths of one clock, with their
 # slow-corner latencies
@@ -463,6 +721,92 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# ------------------------------------------------------------
+# Gate enables
+# ------------------------------------------------------------
+
+# Judged after every step that moves a clock, the AXI balance included,
+# since gate enables can start on s_axi_aclk registers. An SRAM gate sees
+# its clock earlier than the macro by the chain behind it. Where less than
+# enable_margin of enable setup slack is left, the cells nearest its output
+# go ahead of its clock pin instead.
+set enable_margin 20.0
+proc ::enable_slack {gate_name} {
+  set paths [find_timing_paths -to [get_pins $gate_name/ENA] -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set moved 0
+dict for {gate_name cells} $behind {
+  set slack [enable_slack $gate_name]
+  if {$slack >= $enable_margin} {
+    continue
+  }
+  set back [expr {min($cells, int(ceil(($enable_margin - $slack) / 16.0)))}]
+  set gate [$block findInst $gate_name]
+  for {set step 0} {$step < $back} {incr step} {
+    set first ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {(^|/)sram_clock_[^/]*$} [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq ""} {
+      utl::error FLW 933 "gate $gate_name has no delay cell on its output"
+    }
+    unbuffer $first
+  }
+  estimate_parasitics -placement
+  delay_loads [get_pins $gate_name/CLK] $back $sram_delay_cell enable_delay [inst_location $gate]
+  estimate_parasitics -placement
+  puts [format "Enables: gate %s enable slack %.1f ps, %d of its %d cells ahead of it" \
+    $gate_name $slack $back $cells]
+  incr moved $back
+}
+puts "Enables: [dict size $behind] SRAM gates with delay behind them, $moved cells moved ahead"
+
+# ------------------------------------------------------------
+# SRAM clock paths
+# ------------------------------------------------------------
+
+# Every macro must hang on the ungated clk tree through its own gate alone.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate_name [lindex [[odb::dbStringProperty_find $inst sram_clock] getValue] 0]
+  set gates {}
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      utl::error FLW 938 "[$driver getName] ($master) on the clock of SRAM [$inst getName]"
+    }
+  }
+  set port [expr {$net eq "NULL" ? "" : [lindex [$net getBTerms] 0]}]
+  if {$gates ne [list $gate_name] || $port eq "" || [$port getName] ne "clk"} {
+    utl::error FLW 939 "SRAM [$inst getName] is clocked through gates {$gates}, not through $gate_name alone from clk"
+  }
+}
+puts "SRAM clock paths: every macro behind its own gate alone"
 
 # ------------------------------------------------------------
 # Repair and legalization

@@ -25,12 +25,18 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(QRM_FLOW_SDC)
 set_propagated_clock [all_clocks]
-# The SDC of global routing carries its extra hold margin on the clock
-# crossings (grt_pre.tcl), which the ECO must not repair: on run9's routed
-# database it read the crossings 12 ps worse than sign-off (-3.60 against
-# +8.40 ps at FF). Without the inter-clock values, the common 8 ps applies.
+# The SDC of global routing carries its extra hold margins on the clock
+# crossings and the SRAM clock pins (grt_pre.tcl), which the ECO must not
+# repair. On run9's routed database it read the crossings 12 ps worse than
+# sign-off (-3.60 against +8.40 ps at FF). Without those values, the
+# common 8 ps applies.
 unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks s_axi_aclk]
 unset_clock_uncertainty -hold -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    unset_clock_uncertainty -hold [get_pins [$inst getName]/clk]
+  }
+}
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min

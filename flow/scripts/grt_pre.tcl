@@ -1,6 +1,6 @@
 # ============================================================
 # grt_pre.tcl
-# Global routing: layer capacities and the flow's margin on clock crossings
+# Global routing: layer capacities and hold margins of the flow
 # ============================================================
 
 source $::env(QRM_SCRIPTS)/grt_layers.tcl
@@ -17,3 +17,15 @@ source $::env(QRM_SCRIPTS)/grt_layers.tcl
 # This is a margin of the flow only; the sign-off modes keep 8 ps.
 set_clock_uncertainty -hold 20 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold 20 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+
+# SRAM inputs
+# The SRAMs have a typical view only, whose hold requirement of 50 ps
+# stands for every corner. Repair at global routing takes 10 ps more hold
+# uncertainty at their clock pins (18 ps), so that their inputs keep a
+# routed margin if the macro's own requirement at SS or FF is up to 20%
+# larger than the view's. Sign-off keeps 8 ps.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_clock_uncertainty -hold 18 [get_pins [$inst getName]/clk]
+  }
+}
