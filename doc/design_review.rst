@@ -396,3 +396,233 @@ column also gives what run5 showed.
        proved as enables) covers the function. The specification's
        clocking section is corrected, and so is the script's comment
        from run6 on.
+
+7. Findings on release 1.0
+==========================
+
+The findings below were made on release 1.0 (commit 647ce05, run9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - Release 1.0's ``make signoff`` ran on a build folder whose stages
+       were made on several commits at 10 and 14 threads, while the
+       Makefile's default was four threads. Placement, the tree, repair
+       and routing give the same database only at the same thread count,
+       so nothing showed that the default rebuilds the signed-off layout.
+     - Medium
+     - NUM_CORES defaults to 14, the count of the release build, and every
+       stage's stamp carries the thread count, so a stage made at another
+       count runs again. The README states the count.
+     - A ``make signoff`` from an empty build folder in a clean clone of
+       the release commit, at the default count.
+   * - R7-2
+     - The routed picture, drawn from the GDS, showed the power straps over
+       everything and the macros only as stray labels, so the floorplan
+       could not be read from it.
+     - Low
+     - The picture is drawn from the final database: macros outlined and
+       named, standard cells shaded by unit and density, signal wires as a
+       light haze, no power straps.
+     - ``make routed-image`` (runs/images/routed.png).
+   * - R7-3
+     - Hold at FF was +1.48 ps on the write data of u_recip1 (wd_in[52]),
+       the block's worst hold, and it rests on a typical-only SRAM view
+       whose 50 ps hold requirement stands for every corner.
+     - Medium
+     - Hold repair at global routing takes 18 ps of hold uncertainty at
+       the SRAM clock pins, 10 ps more than sign-off, so the inputs keep a
+       margin if the macro's own requirement at SS or FF is up to 20%
+       larger. The specification's SRAM table gives hold at SS and FF.
+     - checks/sram_paths.tcl at SS and FF on the routed database, with its
+       figures in the specification's SRAM table.
+
+8. Findings on the SRAM clock gates and the balancing cells
+============================================================
+
+The change to the clock tree for idle power was reviewed against the
+requirements on the plan alone. The plan then also moved the tree
+builder's balancing delay behind the gates. A trial on run10's tree left
+at least 40 of 274 gate enables short of setup, so that part was dropped,
+and the builder's chains stay ahead of the gates in slow cells. The rows
+below give each finding with what the final change does about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - The QP maps sit behind the mapper's gate. A wrapper gate behind it
+       gives the macro two gates in series, and a tap inside a gated
+       subtree would hide accesses while that gate is closed.
+     - High
+     - The floorplan step moves the QP maps' gates to the root clock with
+       the AND of both enables, like every nested gate, so the macros see
+       the edges they saw before. The tree stage taps only the ungated
+       tree and stops with FLW-939 unless every macro hangs on clk through
+       its own gate alone.
+     - The tree stage's trace of the nine macro clock paths. The lanes
+       bench at four to six lanes and the sign-off bench, with the
+       platform's SRAM model.
+   * - R8-2
+     - The enable slack of a gate with delay behind it was judged before
+       the SRAM taps, the port register delays and the AXI balance moved
+       clocks again, with gate enables that can start on s_axi_aclk.
+     - High
+     - Only the SRAM gates keep delay behind them. Their enables are
+       judged after the AXI balance, last before repair, and chain cells
+       go ahead of a gate that would keep less than 20 ps.
+     - The tree stage's enable lines, then sign-off setup at SS in func.
+   * - R8-3
+     - The SRAM's clock target, the mean of the registers within 40 um,
+       is not the set of registers that launch into it, so an early
+       launch register can take the inputs' hold below the macro's
+       requirement at FF.
+     - Medium
+     - The target stays. Hold repair at global routing takes a stated
+       10 ps more at the SRAM clock pins (R7-3).
+     - checks/sram_paths.tcl, hold at SS and FF on the routed database.
+   * - R8-4
+     - A tap near the root gives a long chain behind the SRAM gate, so its
+       enable sets up to a clock much earlier than the macro's.
+     - Medium
+     - The gate takes the nearest net early enough by 60 ps (then 90, 120
+       and 150 ps) for the gate, the BUFx6f driver and the wire,
+       preferring a net within 48 ps of that bound. The enable rule of
+       R8-2 covers the SRAM gates.
+     - The tree stage's tap, latency and enable lines for each SRAM.
+   * - R8-5
+     - The platform's SRAM model drives X on read data at every edge
+       without an access, which failed a capture made a cycle late.
+       Behind the gate the macro keeps its read data, so such a capture
+       passes until another access comes between.
+     - Medium
+     - A bench builds the top with the SRAM gates bypassed and the X
+       model. It must pass, and it must fail with read data a cycle late.
+     - ``make sram-capture`` (in CI): 3 of 3 runs pass ungated, none with
+       read data a cycle late.
+   * - R8-6
+     - The nets behind the gates and the joint enables have no RTL name,
+       so an activity file from RTL simulation would leave them to a
+       default rate.
+     - Medium
+     - No change. The idle power check takes its activity from a
+       gate-level simulation of the netlist of the database under test,
+       on every net.
+     - checks/idle_power's activity lines on the routed database.
+   * - R8-7
+     - The idle run writes the configuration only, while the requirement's
+       idle case is the pipe between pictures. An enable left high after
+       a picture is never measured.
+     - Medium
+     - Not changed in release 1.1, since the bench and its cases are
+       locked and define both activities. Listed as a limit of the
+       measurement.
+     - None.
+   * - R8-8
+     - A balancing chain can feed a gate together with ungated registers
+       or another gate, so taking it out makes those registers early.
+     - Medium
+     - The builder's chains and their loads stay as they are. Only the
+       cells of a chain change, at equal measured delay.
+     - The tree stage's chain table (each chain's delay against the
+       builder's), and the clock tree check's skew at SS and FF.
+   * - R8-9
+     - The plan gave no budget for what still runs at idle.
+     - Low
+     - The idle power breakdown of the tree and of the routed database
+       is given by group of cells in the run record.
+     - ``make idle-power-breakdown`` on the tree and the routed database.
+   * - R8-10
+     - Section 5.2 ORs every gate enable with reset, while the SRAM gates
+       take the access enable alone.
+     - Low
+     - Section 5.2 states the exception. The wrapper ties the gate's reset
+       term low.
+     - Review of the specification, ``signoff`` equivalence, and the bench
+       run core_reset.
+
+9. Findings on the final balancing change
+=========================================
+
+A second review, again on the plan alone, took the change as it landed:
+the builder's chains in slow cells, the last buffers downsized, and a
+driver at each SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9-1
+     - A chain in BUFx2 RVT cells of 25 to 30 ps each can only match the
+       builder's delay to within a cell, and a match at SS may drift at
+       FF, where hold is thinnest (crossings, SRAM inputs, scan hops).
+     - High
+     - The stage reports each chain's delay against the builder's at SS.
+       Hold is repaired after the tree at both corners, at global routing,
+       with the routed margins of R7-3 and of the crossings.
+     - The tree stage's chain table, and sign-off hold at FF and SS with
+       extracted parasitics in func and shift.
+   * - R9-2
+     - The post-tree steps move clocks in turn, so a late step can undo
+       an earlier balance (port registers, the AXI tree).
+     - High
+     - The steps run in a fixed order: chains, downsizing, SRAM taps, port
+       register gates, scan inputs, AXI balance, SRAM gate enables, then
+       repair. The port and AXI steps measure after the chain steps.
+     - Sign-off port skew of clk and crossing hold at FF.
+   * - R9-3
+     - The 8 ps rule looks at the mean arrival at a buffer's loads, so one
+       gate can move by more.
+     - Medium
+     - Not changed. The loads of one delay buffer lie within a few um.
+     - The clock tree check's skew at SS and FF and sign-off clock slew at
+       TT.
+   * - R9-4
+     - A scan hop into a subtree made later by the chain change loses hold
+       in shift at FF.
+     - Medium
+     - No change. Hold repair sees the shift paths, because the flow
+       leaves scan_en free.
+     - Sign-off hold in shift at FF.
+   * - R9-5
+     - A step without the RVT libraries would leave the chain cells out of
+       power, views or LVS.
+     - Medium
+     - No change. RVT is loaded in every stage and view already, since
+       the clock gates are RVT cells.
+     - Sign-off DRC and LVS, the power check, and the hand-off views.
+   * - R9-6
+     - The idle run has no AXI traffic, while configuration writes between
+       pictures open the SRAM and table gates.
+     - Medium
+     - Not changed in release 1.1, since the bench is locked (R8-7).
+     - None.
+   * - R9-7
+     - A flat 5% derate may not cover small RVT cells in long chains.
+     - Low
+     - Not changed. Listed as a limit of the timing model.
+     - None.
+   * - R9-8
+     - The plan gave no corner for its matching rules.
+     - Low
+     - The specification states that the chains, the 8 ps rule and the
+       20 ps enable rule are judged at SS on placement estimates.
+     - Review of the specification.

@@ -516,7 +516,11 @@ with chains of copies of its root buffer (BUFx12f) ahead of the gates,
 where they run at idle. A step after the tree keeps the last buffer of
 each chain, which drives the gates, and replaces its inner buffers with
 BUFx2 RVT cells of the same total delay, which take about a fifth of the
-energy each. Delay behind the gates would stop at idle, but a gate with
+energy each. The last buffers and the single delay buffers then go down
+to BUFx4f, or else BUFx6f, where the mean clock arrival at their loads
+moves by 8 ps at most. Each SRAM macro's clock pin, which takes 25 fF, is
+driven by a BUFx6f beside it, behind the SRAM's gate. These rules, and
+the 20 ps enable rule below, are judged at SS on placement estimates. Delay behind the gates would stop at idle, but a gate with
 its balancing delay behind it sees its clock earlier than the registers
 that launch its enable by that delay, and at least 40 of 274 gates could
 not pay it in enable setup on run10's tree. At idle the clock runs on the
