@@ -207,12 +207,16 @@ formal:
 
 PYTHON_EXE ?= python3
 
-routed-image: $(RESULTS)/6_final.odb
-	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/routed_boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_routed.tcl
+# The pictures take the databases as they stand: a prerequisite on the
+# flow would rebuild every stage when called with another thread count.
+routed-image:
+	test -f $(RESULTS)/6_final.odb
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_BOXES=$(WORK)/routed_boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_routed.tcl
 	$(PYTHON_EXE) $(SCRIPTS)/routed_image.py $(WORK)/routed_boxes.txt runs/images/routed.png 900
 
-image: $(RESULTS)/3_3_place_gp.odb
-	IMAGE_ODB=$< IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl
+image:
+	test -f $(RESULTS)/3_3_place_gp.odb
+	IMAGE_ODB=$(RESULTS)/3_3_place_gp.odb IMAGE_BOXES=$(WORK)/boxes.txt openroad -no_splash -exit $(SCRIPTS)/dump_placement.tcl
 	python3 $(SCRIPTS)/layout_image.py $(WORK)/boxes.txt $(WORK)/placed.png 760
 
 # ------------------------------------------------------------

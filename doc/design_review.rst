@@ -473,9 +473,12 @@ below give each finding with what the final change does about it.
        the edges they saw before. The tree stage taps only the ungated
        tree and stops with FLW-939 unless every macro hangs on clk through
        its own gate alone.
-     - The tree stage's trace of the nine macro clock paths. The lanes
-       bench at four to six lanes and the sign-off bench, with the
-       platform's SRAM model.
+     - The tree stage's trace of the nine macro clock paths, and the
+       lanes bench at four to six lanes and the sign-off bench, with the
+       platform's SRAM model, all pass on run10. Sign-off's equiv and rtl
+       checks compare gate by gate and fail on the two moved QP map gates
+       on run10, so the case stays open until those gates stay out of the
+       move (signoff/pending, sram_gate_equivalence).
    * - R8-2
      - The enable slack of a gate with delay behind it was judged before
        the SRAM taps, the port register delays and the AXI balance moved
@@ -590,11 +593,13 @@ driver at each SRAM clock pin.
      - Sign-off port skew of clk and crossing hold at FF.
    * - R9-3
      - The 8 ps rule looks at the mean arrival at a buffer's loads, so one
-       gate can move by more.
+       gate can move by more, and it does not look at slew.
      - Medium
-     - Not changed. The loads of one delay buffer lie within a few um.
-     - The clock tree check's skew at SS and FF and sign-off clock slew at
-       TT.
+     - Not changed in run10. The loads of one delay buffer lie within a
+       few um.
+     - Sign-off clock slew at TT failed on run10 by 0.086 ps on two pins
+       of u_config/u_divider, so a slew bound joins the rule next
+       (signoff/pending, clock_slew).
    * - R9-4
      - A scan hop into a subtree made later by the chain change loses hold
        in shift at FF.

@@ -599,14 +599,19 @@ goes straight into capture flops beside the macro. Stream inputs arrive
 both sides have one register at the pin. The SRAM inputs need 50 ps of
 hold.
 
-The worst SRAM paths of run9's routed database at SS, as measured by
-checks/sram_paths.tcl, are listed below.
+The SRAM views are typical only, and their hold requirement of 50 ps
+stands for every corner. Hold repair at global routing therefore takes
+18 ps of hold uncertainty at the SRAM clock pins, 10 ps more than
+sign-off, so that the inputs keep a routed margin if a macro's own
+requirement at SS or FF is up to 20% larger. The worst SRAM paths of
+run10's routed database, as measured by checks/sram_paths.tcl, are
+listed below (read and write at SS).
 
-==================================  ==============  ===============
-SRAM                                Read slack      Write slack
-==================================  ==============  ===============
-Source weights (weight read)        566.9 ps        220.6 ps
-Reciprocals 0 and 1                 594.3 ps        201.7 ps
-QP maps 0 and 1                     532.4 ps        243.3 ps
-Coefficient banks 0 to 3            444.5 ps        207.1 ps
-==================================  ==============  ===============
+==================================  ==========  ==========  ==========  ==========
+SRAM                                Read        Write       Hold, SS    Hold, FF
+==================================  ==========  ==========  ==========  ==========
+Source weights (weight read)        547.1 ps    191.4 ps    70.3 ps     15.5 ps
+Reciprocals 0 and 1                 530.8 ps    169.9 ps    103.5 ps    15.2 ps
+QP maps 0 and 1                     539.1 ps    257.6 ps    106.2 ps    20.4 ps
+Coefficient banks 0 to 3            446.5 ps    200.2 ps    90.5 ps     18.7 ps
+==================================  ==========  ==========  ==========  ==========

@@ -236,3 +236,23 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router, DRC, LVS)
      - 14,687 plus 5,618
      - run9.rst
+   * - run10 trial
+     - 92e0feb's RTL (SRAM gates), run10's tree database with the builder's balancing delay moved behind the gates (not committed as such)
+     - Tree stage, stopped: at least 40 of 274 gate enables under 20 ps of setup slack (down to -184 ps)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - run10.rst
+   * - run10
+     - 92e0feb, from an empty build folder at 14 threads; SRAM clocks behind their own gates, balancing chains in BUFx2 RVT cells
+     - GDS without the ECO; full ``make signoff`` on fdf9446: SIGNOFF FAIL (equiv, rtl, slack, clocks); idle power 13.17% after the tree
+     - +7.77 at global route; +19.7 at sign-off
+     - 0 at global route
+     - repaired at global route (1,426 buffers); -2.79 at sign-off (SS, 1 scan input)
+     - 0
+     - 0 (router, DRC, LVS)
+     - not read (routed cell area 10,487 um2)
+     - run10.rst

@@ -9,61 +9,72 @@ requantizer lanes.
 
 ## Status
 
-**Release 1.0 is commit 647ce05**, signed off on run9
-(runs/run9.rst). In a clean clone of that commit, with build/ linked to
-run9's build folder, `make signoff SIGNOFF_ARGS=--record` gave `SIGNOFF
-PASS rivoli_qrm: 28 passed` with the lock compared, and `signoff run
-signoff/rivoli_qrm.toml --release` on the same build gave `SIGNOFF PASS
-rivoli_qrm: 29 passed`, its record check matching runs/signoff.csv. The
-same sign-off ran first on commit d719427 with the same result. run9 is run6's placement (RTL of commit 7a0e64e),
-the clock tree stage of commit 6c148e6 with the tree buffers of e41d08a,
-and global and detailed routing of commit e6702a4, without the ECO. Its
-stages' inputs are unchanged since, so the same make command on a later
-commit runs no stage again. Setup is +17.0 ps at SS and hold +1.48 ps at
-FF, with 0 router violations, DRC and LVS passing.
+**Release 1.0 is commit 647ce05**, signed off on run9 (runs/run9.rst):
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of that commit gave
+`SIGNOFF PASS rivoli_qrm: 28 passed` with the lock compared, and
+`signoff run signoff/rivoli_qrm.toml --release` gave `SIGNOFF PASS
+rivoli_qrm: 29 passed`. It misses one target of the specification, idle
+power (16.32% against 15%), and stays buildable from its own checkout.
 
-RTL freeze is declared at commit f01cda7; the lanes' reset distribution
-register (commit 7a0e64e) is the one change since, made to meet the
-fanout rule.
+Release 1.1, for idle power, is not made yet. Its design is in place on
+main: each SRAM is clocked through a gate that its access enable opens,
+the tree builder's balancing chains run in BUFx2 RVT cells, and global
+routing's hold repair takes 10 ps more at the SRAM clock pins. run10
+(runs/run10.rst) is that design from an empty build folder at fourteen
+threads, routed with 0 violations. After the tree its idle power is
+13.17% of the workload's (run9's tree 15.30%). `make signoff` on run10
+in a clean clone of commit fdf9446 gave `SIGNOFF FAIL` on four checks:
+
+* equiv and rtl, on the QP maps' SRAM gates, which the floorplan step
+  for one gate level moved to the root clock with a joint enable;
+* slack, hold misses of -2.79 ps at SS and -0.89 ps at FF on three scan
+  inputs;
+* clocks, clock slew of 60.09 ps at TT on two pins against 60 ps.
+
+Setup is +19.7 ps at SS, the worst SRAM hold at FF went from +1.48 to
++15.2 ps, and routing, DRC, LVS, IR drop and electrical pass. The
+fixes (SRAM gates kept out of that floorplan step, a slew bound on the
+tree stage's downsizing, hold margin on the scan inputs) need the flow
+again from synthesis, and the release build then runs from an empty
+build folder on its commit.
+
+The release build uses fourteen threads, the Makefile's default. Every
+stage's stamp carries the thread count, because placement, the tree,
+repair and routing give the same database only at the same count.
+
+RTL freeze is declared at commit f01cda7. Two changes came since: the
+lanes' reset distribution register (commit 7a0e64e), for the fanout
+rule, and the SRAM wrappers' clock gates (commit 92e0feb), for idle
+power.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture is drawn from run9's GDS (M3 to M7 coloured, `make
-routed-image`).
+The picture is drawn from run10's final database (`make routed-image`):
+macros outlined and named, standard cells shaded by unit and density,
+signal wires as a light haze, no power straps.
 
-run8b, the run before, missed hold by 3.4 ps on two endpoints of the clk
-to s_axi_aclk crossing. Global routing's estimate of the two clock trees
-was about 13 ps optimistic on crossing paths, which share no clock path
-between launch and capture. Its hold repair now takes 12 ps more
-uncertainty on the crossings (commit e6702a4), and the worst crossing
-endpoint went from -3.2 to +8.4 ps at FF.
-
-`make signoff` still exits with an error, on one project check: idle
-power is 16.32% of the workload's standard-cell power on run9 (2.785 of
-17.066 mW) against the specification's 15%. Four clock tree changes
-were tried and are listed in signoff/pending and runs/run8.rst. The
-other project checks pass on run9, as do the reload check of the views.
-
-Still open: idle power; the port-skew room of clk (5.4 ps on run9, where
-the closure asks for 10 ps); one mutant survivor (seed 2 number 23, a
-gate clock inverted) argued, not proved; the ECO's routing, which opens
-every region of the block and has not finished on any database (it is
-off by default, since run9 needs none); and the items in
-signoff/pending. The figures of this README come from run9 unless
-marked otherwise, and from the CI of commit 4f42422.
+Still open: release 1.1 and the four sign-off failures above; idle power
+on a routed database that passes sign-off; the port-skew room of clk
+(5.4 ps on run10, where the closure asks for 10 ps); one mutant survivor
+(seed 2 number 23, a gate clock inverted) argued, not proved; the ECO's
+routing, which has not finished on any database (off by default); and
+the items in signoff/pending. The figures of this README come from run9
+unless marked run10, and from the CI of commit fdf9446.
 
 ## Targets and measured results
 
-The targets of the specification are listed below against the latest
-measured figure, each with its run. run9 is described in the status
-above and in runs/run9.rst; its sign-off runs are `make signoff` in clean
-clones of commit d719427 and of the release commit 647ce05. "CI" is the CI test in a clean clone of commit
-4f42422.
+The targets of the specification are listed below against the figures
+of release 1.0 (run9, signed off), with run10's where they differ in a
+way that matters for release 1.1. run9's sign-off runs are `make
+signoff` in clean clones of commit d719427 and of the release commit
+647ce05, and run10's is `make signoff` in a clean clone of commit
+fdf9446 (runs/run10.rst). "CI" is the CI test in a clean clone of commit
+fdf9446.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +17.0 ps at SS (u_config/u_request to u_config/u_answer) | run9, sign-off |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF | run9, sign-off |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF. run10: -2.79 ps at SS on a scan input, SRAM inputs +15.2 ps or more at FF | run9 and run10, sign-off |
 | Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 | run9, sign-off bench |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run9, sign-off bench |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run9, sign-off |
@@ -77,10 +88,10 @@ clones of commit d719427 and of the release commit 647ce05. "CI" is the CI test 
 | Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run9, checks/lane_fanout.tcl |
 | SLVT share | <= 25% of cells | 1.71% (1,346 of 78,776 cells) | run9, checks/cell_mix.tcl |
 | Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run9, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed; after the tree 15.30% with BUFx12f (run7a) and 13.08% with BUFx6f (run8a) | run9, checks/idle_power |
+| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run10: 13.17% after the tree (2.047 of 15.548 mW) | run9 and run10, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 (run9's placement) |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of 4f42422 |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of fdf9446 |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run9, sign-off |
 | Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run9, checks/scan_shift |
 | Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run9, checks/reset_xcheck |
@@ -94,7 +105,7 @@ timing and no separate flat-timing script is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early` (11.5 minutes in a clean clone of 4f42422, with an ECO run beside it) |
+| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early`, and the SRAM read-data capture bench (15 minutes in a clean clone of fdf9446, beside a detailed routing run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; the routed database goes to the finishing steps as it is, and `ECO=run` puts the ECO stage between them |
 | `make handoff` | GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF at SS and FF, SDC, clock figures and reports of the routed block in `build/handoff` (doc/integration.rst) |
 | `make handoff-check`, `make handoff-check-test` | Reloads the LEF and Liberty around a top and compares port timing with the routed block, and its failing-input test |
@@ -102,15 +113,17 @@ timing and no separate flat-timing script is needed.
 | `make checks-sta`, `make checks-sta-test` | Stage balance, lane fanout, SLVT share, gated flops, clock tree, utilization and the SRAM path report on a database, and their failing-input tests |
 | `make checks-sim`, `make checks-sim-test` | Scan shift through every chain, the four-state reset check and the idle power ratio on a gate-level netlist, and their failing-input tests |
 | `make idle-power-breakdown` | Idle power by group of cells (tree, delay buffers, gates, SRAM taps, flops), a report after `idle-power` |
-| `make image`, `make routed-image` | Draw the placed picture into `build/orfs` and the routed picture from the GDS |
+| `make image`, `make routed-image` | Draw the placed picture into `build/orfs` and the floorplan picture of the final database into runs/images, from the databases as they stand |
 | `make lanes` | Own RTL simulation of the bench at N = 4, 5 and 6 against the model |
+| `make sram-capture` | The top bench with the SRAM clock gates bypassed and the platform's SRAM model, which must pass, and with read data a cycle late, which must fail |
 | `make formal` | The mutant proofs of runs/mutants, each with its control mutant |
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
 
 `build/` may be a link to a folder outside the checkout; it is never
-committed. A full run to GDS takes about three hours on twelve threads
-and needs about 30 GB of memory in detailed routing, which should not
-share the machine with a sign-off run.
+committed. On run10 the flow took 2 minutes for synthesis, 17 for
+placement, 18 for the tree stage, 24 for global routing and 63 for
+detailed routing at fourteen threads (30.8 GB), which should not share
+the machine with a sign-off run.
 
 ## Tools
 
