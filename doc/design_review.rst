@@ -477,8 +477,10 @@ below give each finding with what the final change does about it.
        lanes bench at four to six lanes and the sign-off bench, with the
        platform's SRAM model, all pass on run10. Sign-off's equiv and rtl
        checks compare gate by gate and fail on the two moved QP map gates
-       on run10, so the case stays open until those gates stay out of the
-       move (signoff/pending, sram_gate_equivalence).
+       on run10. The QP maps now take clk with the mapper gate's enable
+       in their own access enable (commit after a600090), so no gate
+       moves. Sign-off on a routed database with that change is still to
+       run (signoff/pending, sram_gate_equivalence).
    * - R8-2
      - The enable slack of a gate with delay behind it was judged before
        the SRAM taps, the port register delays and the AXI balance moved
@@ -598,7 +600,9 @@ driver at each SRAM clock pin.
      - Not changed in run10. The loads of one delay buffer lie within a
        few um.
      - Sign-off clock slew at TT failed on run10 by 0.086 ps on two pins
-       of u_config/u_divider, so a slew bound joins the rule next
+       of u_config/u_divider. The rule now also bounds the worst slew at
+       a buffer's loads to 3 ps above its BUFx12f figure, and sign-off on
+       a routed database with that bound is still to run
        (signoff/pending, clock_slew).
    * - R9-4
      - A scan hop into a subtree made later by the chain change loses hold

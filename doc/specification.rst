@@ -505,7 +505,9 @@ weight fetch and the writer's collect gate). Between pictures only the
 AXI4-Lite port, the configuration registers and the buffer bookkeeping are
 clocked. Each SRAM wrapper clocks its macro through a gate of its own,
 whose enable is the macro's access enable (ce_in), so the macro sees a
-rising edge in exactly the cycles in which it reads or writes. That gate
+rising edge in exactly the cycles in which it reads or writes. The QP
+maps take clk, and their access enables include the mapper gate's
+enable, so every macro sits behind one gate. That gate
 sits beside the macro's clock pin and hangs on the register tree at a
 point early enough for the macro to be clocked at the mean arrival of the
 registers within 40 um of it. BUFx4f cells between the gate and the pin

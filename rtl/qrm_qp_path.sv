@@ -139,10 +139,17 @@ module qrm_qp_path
     .map_write_data     (map_write_data)
   );
 
+  // The maps take clk with the mapper gate's enable folded into their own,
+  // so that each macro sits behind one gate, as sign-off compares gates
+  // one by one. They see the edges that mapper_clk and their enables pass.
+  logic mapper_enable;
+
+  assign mapper_enable = run | run_held | rst;
+
   qrm_sram_256x32 u_qpmap0 (
-    .clk        (mapper_clk),
+    .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (map_enable[0]),
+    .enable     (map_enable[0] & mapper_enable),
     .write      (map_write[0]),
     .address    (map0_address),
     .write_data (map_write_data),
@@ -150,9 +157,9 @@ module qrm_qp_path
   );
 
   qrm_sram_256x32 u_qpmap1 (
-    .clk        (mapper_clk),
+    .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (map_enable[1]),
+    .enable     (map_enable[1] & mapper_enable),
     .write      (map_write[1]),
     .address    (map1_address),
     .write_data (map_write_data),

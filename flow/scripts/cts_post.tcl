@@ -305,26 +305,38 @@ foreach entry $errors {
 
 # The chains' last buffers and the single delay buffers drive groups of
 # gates, mostly within a few um. Each goes down to BUFx4f, or else BUFx6f,
-# where the mean clock arrival at its loads moves by 8 ps at most.
-proc ::load_latency {inst} {
-  set values {}
+# where the mean clock arrival at its loads moves by 8 ps at most and
+# their worst slew by 3 ps at most. On run10, without the slew bound, two
+# clock pins read 60.09 ps of slew at TT against the limit of 60 ps.
+proc ::load_pins {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal]} {
-        lappend values [pin_latency "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
       }
     }
   }
-  return [mean $values]
+  return $pins
+}
+
+proc ::load_latency {inst} {
+  return [mean [lmap pin [load_pins $inst] {pin_latency $pin}]]
+}
+
+proc ::load_slew {inst} {
+  return [tcl::mathfunc::max {*}[lmap pin [load_pins $inst] {get_property [get_pins $pin] slew_max}]]
 }
 
 set drivers {}
+set slews {}
 foreach inst [$block getInsts] {
   if {[regexp {(^|/)delaybuf_[^/]*$} [$inst getName]]} {
     dict set drivers [$inst getName] [load_latency $inst]
+    dict set slews [$inst getName] [load_slew $inst]
   }
 }
 set original [[$block findInst [lindex [dict keys $drivers] 0]] getMaster]
@@ -337,7 +349,9 @@ foreach size {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
   estimate_parasitics -placement
   set failed {}
   foreach name $pending {
-    if {abs([load_latency [$block findInst $name]] - [dict get $drivers $name]) > 8.0} {
+    set inst [$block findInst $name]
+    if {abs([load_latency $inst] - [dict get $drivers $name]) > 8.0
+        || [load_slew $inst] > [dict get $slews $name] + 3.0} {
       lappend failed $name
     }
   }
