@@ -478,7 +478,7 @@ below give each finding with what the final change does about it.
        platform's SRAM model, all pass on run10. Sign-off's equiv and rtl
        checks compare gate by gate and fail on the two moved QP map gates
        on run10. The QP maps now take clk with the mapper gate's enable
-       in their own access enable (commit after a600090), so no gate
+       in their own access enable (commit 90ae29f), so no gate
        moves. Sign-off on a routed database with that change is still to
        run (signoff/pending, sram_gate_equivalence).
    * - R8-2
