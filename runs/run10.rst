@@ -174,4 +174,44 @@ Clock insertion clk at SS, FF      400.8 ps, 227.5 ps (checks/clock_tree.tcl)
 SRAM paths at SS                   read 446.5 ps or more, write 169.9 ps or
                                    more, hold 70.3 ps or more
 SRAM hold at FF                    15.2 ps or more (u_recip0)
+Hand-off reload, func and shift    pass, sign-off port paths within 0.05 ps
+Scan shift                         16 chains, longest 607 flops, pass
+Reset X-check                      9 control outputs known, pass
+Idle power (routed, extracted)     14.26% (2.364 of 16.577 mW), pass
 =================================  ===========================================
+
+The idle power by group of cells on the routed database, with the
+extracted parasitics, is::
+
+    IDLE balance_delays          43 cells   0.0763 mW
+    IDLE clock_gates            292 cells   0.1227 mW
+    IDLE delay_buffers           67 cells   0.6158 mW
+    IDLE enable_delays           11 cells   0.0351 mW
+    IDLE flops                 9134 cells   0.1270 mW
+    IDLE other               170828 cells   0.1199 mW
+    IDLE sram_taps               25 cells   0.0001 mW
+    IDLE tree_leaves            282 cells   0.8321 mW
+    IDLE tree_trunk             887 cells   0.4009 mW
+    IDLE total                              2.3646 mW
+
+The routed figure is 1.1 points above the tree's, as on earlier runs.
+Idle power now passes the project's check with 0.75 points of room, on
+a database that sign-off does not pass.
+
+7. Changes after run10 and not done
+===================================
+
+Commit 90ae29f clocks the QP maps from clk with the mapper gate's
+enable in their access enables, so that no SRAM gate is moved by the
+floorplan step, and bounds the slew at a downsized delay buffer's loads
+to 3 ps above its BUFx12f figure. The lanes bench (15 of 15) and the
+read-data capture bench pass on it. It has not been routed or signed
+off. Not done on run10:
+
+* the hold misses on the three scan inputs, which need either more hold
+  margin on the scan hops at global routing or the ECO;
+* the trace of the 1,239 registers that sign-off's RTL check lists;
+* the release build from an empty build folder at fourteen threads on a
+  commit that passes sign-off, and the release run after it;
+* doc/integration.rst and the hand-off figures, which stay those of
+  release 1.0 (run9).

@@ -33,9 +33,12 @@ in a clean clone of commit fdf9446 gave `SIGNOFF FAIL` on four checks:
 
 Setup is +19.7 ps at SS, the worst SRAM hold at FF went from +1.48 to
 +15.2 ps, and routing, DRC, LVS, IR drop and electrical pass. The
-fixes (SRAM gates kept out of that floorplan step, a slew bound on the
-tree stage's downsizing, hold margin on the scan inputs) need the flow
-again from synthesis, and the release build then runs from an empty
+project's checks pass on run10, idle power among them at 14.26% (2.364
+of 16.577 mW, routed and extracted). Commit
+90ae29f clocks the QP maps from clk with the mapper gate's enable in
+their access enables, so that no SRAM gate moves, and bounds the slew of
+the tree stage's downsizing; it is not yet routed. The hold misses on the
+scan inputs are still open. The release build then runs from an empty
 build folder on its commit.
 
 The release build uses fourteen threads, the Makefile's default. Every
@@ -88,7 +91,7 @@ fdf9446.
 | Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run9, checks/lane_fanout.tcl |
 | SLVT share | <= 25% of cells | 1.71% (1,346 of 78,776 cells) | run9, checks/cell_mix.tcl |
 | Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run9, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run10: 13.17% after the tree (2.047 of 15.548 mW) | run9 and run10, checks/idle_power |
+| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run10: 14.26% routed (2.364 of 16.577 mW), 13.17% after the tree, on a database that fails sign-off | run9 and run10, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 (run9's placement) |
 | Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of fdf9446 |
