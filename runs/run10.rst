@@ -205,8 +205,20 @@ Commit 90ae29f clocks the QP maps from clk with the mapper gate's
 enable in their access enables, so that no SRAM gate is moved by the
 floorplan step, and bounds the slew at a downsized delay buffer's loads
 to 3 ps above its BUFx12f figure. The lanes bench (15 of 15) and the
-read-data capture bench pass on it. It has not been routed or signed
-off. Not done on run10:
+read-data capture bench pass on it. Run run11 built it from an empty
+build folder at fourteen threads through the tree stage. Every macro
+hangs on clk through its own gate alone. The slew bound left 50 of 59
+delay buffers as BUFx12f (run10: 42 of 67), and 20 SRAM chain cells went
+ahead of their gates. After the tree::
+
+    POWER workload  standard cells   15.589 mW  clock    5.155 mW
+    POWER idle      standard cells    2.089 mW  clock    1.880 mW
+    FIGURE idle_power_ratio 13.40
+    worst slack max -8.75   (after the tree stage's repair, SS)
+
+run9's setup at this point was not recorded, and run10's was +2.19 ps.
+run11's global routing was started at this stop and its result is not
+recorded. run11 has not been routed or signed off. Not done on run10:
 
 * the hold misses on the three scan inputs, which need either more hold
   margin on the scan hops at global routing or the ECO;

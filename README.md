@@ -37,7 +37,9 @@ project's checks pass on run10, idle power among them at 14.26% (2.364
 of 16.577 mW, routed and extracted). Commit
 90ae29f clocks the QP maps from clk with the mapper gate's enable in
 their access enables, so that no SRAM gate moves, and bounds the slew of
-the tree stage's downsizing; it is not yet routed. The hold misses on the
+the tree stage's downsizing. run11 built it through the tree stage
+from an empty build folder, with 13.40% idle power after the tree and
+-8.75 ps of setup after the tree stage's repair; it is not yet routed. The hold misses on the
 scan inputs are still open. The release build then runs from an empty
 build folder on its commit.
 
@@ -62,7 +64,7 @@ on a routed database that passes sign-off; the port-skew room of clk
 (seed 2 number 23, a gate clock inverted) argued, not proved; the ECO's
 routing, which has not finished on any database (off by default); and
 the items in signoff/pending. The figures of this README come from run9
-unless marked run10, and from the CI of commit fdf9446.
+unless marked run10, and from the CI of commit e8b8dd2.
 
 ## Targets and measured results
 
@@ -72,7 +74,7 @@ way that matters for release 1.1. run9's sign-off runs are `make
 signoff` in clean clones of commit d719427 and of the release commit
 647ce05, and run10's is `make signoff` in a clean clone of commit
 fdf9446 (runs/run10.rst). "CI" is the CI test in a clean clone of commit
-fdf9446.
+e8b8dd2.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -94,7 +96,7 @@ fdf9446.
 | Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run10: 14.26% routed (2.364 of 16.577 mW), 13.17% after the tree, on a database that fails sign-off | run9 and run10, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 (run9's placement) |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of fdf9446 |
+| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of e8b8dd2 |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run9, sign-off |
 | Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run9, checks/scan_shift |
 | Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run9, checks/reset_xcheck |
@@ -108,7 +110,7 @@ timing and no separate flat-timing script is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early`, and the SRAM read-data capture bench (15 minutes in a clean clone of fdf9446, beside a detailed routing run) |
+| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early`, and the SRAM read-data capture bench (10 minutes in a clean clone of e8b8dd2, beside a placement and tree run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; the routed database goes to the finishing steps as it is, and `ECO=run` puts the ECO stage between them |
 | `make handoff` | GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF at SS and FF, SDC, clock figures and reports of the routed block in `build/handoff` (doc/integration.rst) |
 | `make handoff-check`, `make handoff-check-test` | Reloads the LEF and Liberty around a top and compares port timing with the routed block, and its failing-input test |
