@@ -217,8 +217,9 @@ ahead of their gates. After the tree::
     worst slack max -8.75   (after the tree stage's repair, SS)
 
 run9's setup at this point was not recorded, and run10's was +2.19 ps.
-run11's global routing was started at this stop and its result is not
-recorded. run11 has not been routed or signed off. Not done on run10:
+run11's global routing ended with 0 overflow and +8.82 ps of setup at
+SS, and its hold repair inserted 2,729 buffers (run10 1,426), which was
+not looked into. run11 has not been detail-routed or signed off. Not done on run10:
 
 * the hold misses on the three scan inputs, which need either more hold
   margin on the scan hops at global routing or the ECO;

@@ -39,7 +39,9 @@ of 16.577 mW, routed and extracted). Commit
 their access enables, so that no SRAM gate moves, and bounds the slew of
 the tree stage's downsizing. run11 built it through the tree stage
 from an empty build folder, with 13.40% idle power after the tree and
--8.75 ps of setup after the tree stage's repair; it is not yet routed. The hold misses on the
+-8.75 ps of setup after the tree stage's repair, and global routing
+repaired it to +8.82 ps with 2,729 hold buffers; it is not yet
+detail-routed or signed off. The hold misses on the
 scan inputs are still open. The release build then runs from an empty
 build folder on its commit.
 
