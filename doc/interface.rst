@@ -29,7 +29,8 @@ coef_index         in     10          TB index of the beat's first level
 coef_tb_x          in     3           TB origin in the region, in units of its component
 coef_tb_y          in     3           As coef_tb_x, vertical
 coef_tb_size       in     2           log2 TB size - 2 (4x4 to 32x32)
-coef_cu_size       in     2           log2 luma CU size - 3 (8x8 to 64x64)
+coef_cu_size       in     2           log2 luma CU size - 3 (8x8 to 64x64),
+                                      AVC CUs as in specification section 2.1
 coef_comp          in     2           0 Y, 1 Cb, 2 Cr, 3 joint Cb-Cr
 coef_intra         in     1           1 for an intra CU
 coef_kind          in     2           0 plain TB, 1 AVC luma DC block,
@@ -153,8 +154,11 @@ level_tb_x, level_tb_y, level_tb_size and level_comp repeat the TB's
 values from the input.
 
 One delta QP is sent for each effective group, once its last level beat
-has left the requantizer. The two output streams are independent, so a
-delta QP can be taken before the last level beats of its group. dqp_data holds the delta of specification section 2.7.
+has left the requantizer. The level stream must not wait for the delta
+QP stream. An encoder that codes a delta QP ahead of its levels buffers
+the effective group's levels, up to 6,144 for a 64 x 64 CU. A delta QP
+can be taken before the last two level beats of its group. dqp_data
+holds the delta of specification section 2.7.
 When dqp_coded is 0 the target encoder codes no delta and the group
 takes the predicted QP, which is dqp_qp - dqp_data modulo 64 for an
 HEVC target and modulo 76 for VVC.
@@ -186,8 +190,9 @@ and the reader starts no region until BUSY is 0.
 
 The register map is listed below. Offsets are byte addresses, and every
 access is a whole 32-bit word. A write with s_axi_wstrb other than 4'hF
-is refused with SLVERR. An address outside the map returns DECERR, and
-a read of a matrix returns SLVERR, since the matrices are write-only.
+is refused with SLVERR. An address outside the map returns DECERR,
+whatever the strobes, and a read of a matrix or of a DC word returns
+SLVERR.
 
 =========  ===============  ====  ==========================================
 Offset     Name             Acc.  Fields
@@ -215,8 +220,8 @@ Offset     Name             Acc.  Fields
 After a core reset every read-write register and table entry reads 0,
 and STATUS reads 0. A write to ID or STATUS is refused with SLVERR, a
 read of CTRL returns 0, and CTRL written with bit 0 clear does nothing.
-Address bits 1:0, bit 7 of each table byte and bits 31:8 of a DC word
-are ignored, and unused bits read 0.
+Address bits 1:0 are ignored. Unused bits, such as bit 7 of each table
+byte and bits 31:8 of a DC word, are ignored on write and read 0.
 
 The field rules are listed below. A write that breaks one is refused
 with SLVERR and changes nothing.
@@ -242,8 +247,11 @@ above 63.
 A 4x4 slot uses rows 0 to 3 and columns 0 to 3. A source-weight SRAM word
 holds two rows, so rows are written in pairs, the even row first. The
 even row's word is held in the block, and the SRAM word is written with
-the odd row. Each target-weight word is one row of four, and its four
+the odd row. Each odd-row word is written with the last even-row word of
+the same four columns. Each target-weight word is one row of four, and its four
 reciprocals are written to the reciprocal SRAM of the row's parity.
+Words of entries that no TB uses are written under the same rules and
+change nothing that a TB reads.
 
 5. Requests that meet
 =====================

@@ -54,7 +54,9 @@ Within a region the canonical order is group by group in z-order, and
 within a group the luma units, then Cb, then Cr, each in z-order. Within
 a unit the 16 coefficients go row by row, top to bottom. Every transform
 block (TB) and coding unit (CU) lies wholly inside the picture. A TB lies
-inside one CU, and a CU may be smaller or larger than a group.
+inside one CU, and a CU may be smaller or larger than a group. For an
+AVC source a CU is one macroblock or an aligned square of macroblocks
+with one QP and one prediction mode.
 
 2.2 Group luma QP
 -----------------
@@ -90,6 +92,8 @@ carries the joint Cb-Cr residual of a VVC target. It takes the Cb
 units' place in the buffer and in the output order, is dequantized as Cb
 with the Cb weights, and is requantized with the joint QP and the Cb
 reciprocals. The Cr TB of the same area is still sent, with zero levels.
+With an AVC source, the joint TB's chroma DC block and AC blocks carry
+coef_comp 3 and follow the Cb rules of sections 2.4 and 2.5.
 
 2.4 Dequantization
 ------------------
@@ -448,8 +452,9 @@ synchronizer. That register is a scan flop, and placement clones it like
 the lanes' other feeders to keep each copy within the fanout limit. The
 minimum length covers three core cycles of synchronizer, the lanes'
 distribution register, two AXI cycles for the other domain's view and one
-gated edge. No port accepts a transfer while the logic
-behind it is in reset, or while the other domain's reset is seen.
+gated edge. No port accepts a transfer while the logic behind it is in
+reset, and the AXI4-Lite port also waits while the core's reset is seen.
+The stream ports run on through s_axi_aresetn.
 
 5.3 Modes
 ---------
