@@ -201,7 +201,8 @@ requantized, the block emits one delta QP and one coded flag. The group
 is coded when any of its target levels is nonzero.
 
 The predictor follows H.265 clause 8.6.1 and H.266 clause 8.7.1, in QP'
-units. With (xq, yq) the top-left luma sample of the effective group::
+units, for a picture of one slice and one tile. With (xq, yq) the
+top-left luma sample of the effective group::
 
     prev   = slice_qp at the first group of a picture, and at the first
              group of each CTB row when ctb_row_reset is set;
@@ -210,7 +211,9 @@ units. With (xq, yq) the top-left luma sample of the effective group::
     a      = decoder QP at (xq - 1, yq), or prev when that is outside the
              picture or in another CTB
     b      = decoder QP at (xq, yq - 1), likewise
-    pred   = (a + b + 1) >> 1
+    pred   = decoder QP at (0, yq - 1)          VVC target, xq = 0 and yq
+                                                a multiple of C above 0
+    pred   = (a + b + 1) >> 1                   otherwise
     delta  = ((qp - pred + 32) % 64) - 32       HEVC target
     delta  = ((qp - pred + 38) % 76) - 38       VVC target
 
@@ -219,7 +222,9 @@ is the QP that the target decoder assigns. In an uncoded effective group
 every CU gets pred. In a coded one, the CUs in z-order before the first
 CU with a nonzero level get pred, and that CU and all after it get qp.
 The block keeps the decoder QP of every 8 x 8 luma block of the current
-CTB for a and b.
+CTB for a and b. With a VVC target it also keeps the decoder QP of the
+bottom-left 8 x 8 luma block of the first CTB of each row until the
+first effective group of the next row.
 
 2.8 Reciprocals
 ---------------
