@@ -1085,6 +1085,11 @@ class Model:
                 a = self.neighbour(decoder_qp, xq - 1, yq, xq, yq, prev)
                 b = self.neighbour(decoder_qp, xq, yq - 1, xq, yq, prev)
                 pred = (a + b + 1) >> 1
+
+                # VVC takes the CU above at the start of a CTB row
+                if config.tgt_vvc and xq == 0 and yq > 0 and yq % geometry.ctb == 0:
+                    pred = decoder_qp[0, (yq - 1) // 8]
+
                 coded = int(bool(effective["coded"]))
                 delta_qps.append(DeltaQp(delta_qp(qp, pred, config.tgt_vvc), qp, coded))
                 self.effective_groups.append({

@@ -14,7 +14,7 @@ sys.path.insert(0, ROOT)
 
 from model.qrm_model import (  # noqa: E402
     COMP_CB, COMP_Y, DECERR, OKAY, REG_CTRL, REG_PIC_SIZE, REG_TGT_DC, REG_TGT_WEIGHT, SLVERR,
-    Beat, Matrix, Model, PictureConfig, QpWord, RegisterFile,
+    Beat, Geometry, Matrix, Model, PictureConfig, QpWord, RegisterFile,
     class8, config_writes, delta_qp, dequantize, group_mean, hadamard, read_hex, reciprocal,
     requantize, run_case, run_picture,
 )
@@ -213,6 +213,63 @@ def test_decoder_qp_per_cu():
     assert [(d.delta, d.qp, d.coded) for d in deltas] == [(10, 40, 1), (5, 40, 1)]
     assert [(g["a"], g["b"], g["pred"], g["first_coded"]) for g in model.effective_groups] == [
         (30, 30, 30, 2), (30, 40, 35, 0)]
+
+
+def two_row_picture(tgt_vvc, row_reset, above_coded):
+    """HEVC source 16x40 in two CTB rows of 32, 8x8 groups and CUs, slice QP 30."""
+    config = PictureConfig(width=16, height=40, src_hevc=1, tgt_vvc=tgt_vvc, group_code=0,
+                           row_reset=row_reset, slice_qp=30)
+    slots = {3: FLAT4, 4: FLAT4, 5: FLAT4, 9: FLAT8}
+    writes = config_writes(config, [HEVC_TABLE] * 3, slots, slots)
+
+    cu_qps = {(0, 0): 20, (8, 0): 22, (0, 8): 30, (8, 8): 28, (0, 16): 16, (8, 16): 18,
+              (0, 24): 9, (8, 24): 13, (0, 32): 5, (8, 32): 11}
+    geometry = Geometry(config)
+    words = []
+    for ctb_x, ctb_y in geometry.ctb_origins():
+        units = geometry.ctb_units(ctb_x, ctb_y)
+        for number, (z, ux, uy) in enumerate(units):
+            qp = cu_qps[ux // 2 * 8, uy // 2 * 8]
+            words.append(QpWord(qp, qp, qp, z, int(number == len(units) - 1)))
+
+    beats = []
+    for region_y in (0, 32):
+        for (x, y), qp in cu_qps.items():
+            if y // 32 * 32 != region_y:
+                continue
+            coded = above_coded or (x, y) != (0, 24)
+            luma = ([50] if coded else [0]) + [0] * 63
+            beats += tb_beats(COMP_Y, x // 4, (y % 32) // 4, 1, 0, luma)
+            beats += tb_beats(COMP_CB, x // 8, (y % 32) // 8, 0, 0, [0] * 16)
+            beats += tb_beats(2, x // 8, (y % 32) // 8, 0, 0, [0] * 16)
+        beats[-1].last = 1
+
+    model = Model(writes)
+    model.load_qpmap(words)
+    model.load_coefficients(beats)
+    model.check_cu_qp()
+    _, deltas = model.run()
+    return deltas
+
+
+def test_first_group_of_ctb_row():
+    # Predictions of the first CTB row are 30, 20, 21, 26, 29, 22, 17 and 14. The
+    # group at (0, 32) follows (8, 24), whose CU ends at 13, and sits below the CU
+    # at (0, 24), which ends at 9. HEVC predicts it from 13, VVC from 9.
+    deltas = two_row_picture(1, 0, True)
+    assert [d.delta for d in deltas] == [-10, 2, 9, 2, -13, -4, -8, -1, -4, 6]
+    assert [d.qp for d in deltas][8] == 5
+    assert [d.delta for d in two_row_picture(0, 0, True)][8:] == [-8, 6]
+
+
+@pytest.mark.parametrize("tgt_vvc, row_reset, above_coded, expected", [
+    (1, 1, True, [-4, 6]),     # VVC ignores the slice QP of prev at (0, 32)
+    (0, 1, True, [-25, 6]),    # HEVC predicts from the slice QP 30
+    (1, 0, False, [-12, 6]),   # (0, 24) is uncoded and keeps its prediction 17
+    (0, 0, False, [-8, 6]),
+])
+def test_first_group_of_ctb_row_cases(tgt_vvc, row_reset, above_coded, expected):
+    assert [d.delta for d in two_row_picture(tgt_vvc, row_reset, above_coded)][8:] == expected
 
 
 # ------------------------------------------------------------
