@@ -172,6 +172,7 @@ class CaseSpec:
     source_choices: tuple = None
     intra_share: float = 0.5
     qp_sequence: tuple = None
+    group_qps: tuple = None
     factor_step: int = 0
     tune: str = None
     seed: int = 0
@@ -205,6 +206,8 @@ class Content:
         self.qp = self.make_qps()
         if spec.pattern:
             self.apply_pattern()
+        if spec.group_qps:
+            self.fix_group_qps()
         self.tbs = []
         for cu in self.cus:
             self.tbs += self.make_tbs(cu)
@@ -356,6 +359,26 @@ class Content:
                 for x in range(cu["x"], cu["x"] + cu["size"], 4):
                     qp[x // 4, y // 4] = (qp_y, qp_cb, qp_cr)
         return qp
+
+    def fix_group_qps(self):
+        """One QP for every CU of each listed group, coded from its first CU."""
+        spec = self.spec
+        group = spec.group
+        for group_x, group_y, qp_y in spec.group_qps:
+            cus = [cu for cu in self.cus
+                   if cu["x"] // group * group == group_x and cu["y"] // group * group == group_y]
+            assert cus and all(cu["size"] <= group for cu in cus)
+            if spec.chroma_identity:
+                qp_cb = qp_cr = qp_y
+            else:
+                qp_cb, qp_cr = source_chroma_qps(qp_y, spec.src_hevc, *self.source_offsets)
+            for cu in cus:
+                cu["qp"] = qp_y
+                cu["zero"] = False
+                for y in range(cu["y"], cu["y"] + cu["size"], 4):
+                    for x in range(cu["x"], cu["x"] + cu["size"], 4):
+                        self.qp[x // 4, y // 4] = (qp_y, qp_cb, qp_cr)
+            cus[0]["strong"] = True
 
     # ---- transform blocks ----
 
@@ -904,6 +927,14 @@ CASES = [
              HEVC, 0, 40, 72, 16, 32, row_reset=0, seed=900),
     CaseSpec("row_reset_vvc", "Two CTB rows of 64 with ctb_row_reset set, VVC target",
              AVC, VVC, 32, 80, 16, 64, row_reset=1),
+    # The group at (0, 32) follows (48, 16) at QP' 13 and lies below (0, 16)
+    # at QP' 9, so only the VVC prediction from the CU above gives delta -4.
+    CaseSpec("row_above_vvc", "First group of each CTB row predicted from the CU above",
+             HEVC, VVC, 64, 96, 16, 32, slice_qp=70, qp_range=(5, 20), cu_range=(8, 16),
+             group_qps=((0, 16, 9), (48, 16, 13), (0, 32, 5)), seed=901),
+    CaseSpec("row_above_vvc_reset", "Same picture as row_above_vvc with ctb_row_reset set",
+             HEVC, VVC, 64, 96, 16, 32, row_reset=1, slice_qp=70, qp_range=(5, 20),
+             cu_range=(8, 16), group_qps=((0, 16, 9), (48, 16, 13), (0, 32, 5)), seed=901),
     CaseSpec("joint_cbcr", "Joint Cb-Cr TBs in the Cb places, VVC target",
              HEVC, VVC, 64, 32, 8, 32, joint=0.6, offsets="random", cu_range=(8, 16),
              profile="heavy"),

@@ -14,7 +14,7 @@ sys.path.insert(0, ROOT)
 
 from model.qrm_model import (  # noqa: E402
     COMP_CB, COMP_Y, DECERR, OKAY, REG_CTRL, REG_PIC_SIZE, REG_TGT_DC, REG_TGT_WEIGHT, SLVERR,
-    Beat, Geometry, Matrix, Model, PictureConfig, QpWord, RegisterFile,
+    Beat, DeltaQp, Geometry, Matrix, Model, PictureConfig, QpWord, RegisterFile,
     class8, config_writes, delta_qp, dequantize, group_mean, hadamard, read_hex, reciprocal,
     requantize, run_case, run_picture,
 )
@@ -282,6 +282,14 @@ def test_committed_case_matches_model(name):
     levels, deltas = run_case(directory, 4)
     assert [beat.pack() for beat in levels] == read_hex(os.path.join(directory, "level.hex"))
     assert [delta.pack() for delta in deltas] == read_hex(os.path.join(directory, "dqp.hex"))
+
+
+@pytest.mark.parametrize("name", ["row_above_vvc", "row_above_vvc_reset"])
+def test_row_above_case(name):
+    # the group at (0, 32) is the ninth in coding order
+    words = read_hex(os.path.join(CASES, name, "dqp.hex"))
+    delta = DeltaQp.unpack(words[8])
+    assert (delta.delta, delta.qp, delta.coded) == (-4, 5, 1)
 
 
 def test_generator_reproduces_smoke(tmp_path):
