@@ -187,13 +187,31 @@ module qrm_predictor
 
   logic [6:0] decoder_qps [64];
   logic [6:0] previous_qp;
+  logic [6:0] row_above_qp;
   logic       row_start;
+  logic [6:0] row_start_qp;
   logic [6:0] previous_used;
   logic [6:0] left_qp;
   logic [6:0] above_qp;
 
-  assign row_start     = (work.region_x == 8'd0) & (group_column == 2'd0) & (block_row == 3'd0);
-  assign previous_used = (row_start & ((work.region_y == 8'd0) | cfg.row_reset)) ? cfg.slice_qp : previous_qp;
+  assign row_start = (work.region_x == 8'd0) & (group_column == 2'd0) & (block_row == 3'd0);
+
+  // A VVC target predicts the first group of a CTB row from the CU above
+  // it (H.266 clause 8.7.1). Giving both neighbours that CU's QP makes the
+  // prediction equal to it.
+  always_comb begin
+    if (work.region_y == 8'd0) begin
+      row_start_qp = cfg.slice_qp;
+    end else if (cfg.tgt_vvc) begin
+      row_start_qp = row_above_qp;
+    end else if (cfg.row_reset) begin
+      row_start_qp = cfg.slice_qp;
+    end else begin
+      row_start_qp = previous_qp;
+    end
+  end
+
+  assign previous_used = row_start ? row_start_qp : previous_qp;
   assign left_qp       = (block_column == 3'd0) ? previous_used : decoder_qps[left_entry];
   assign above_qp      = (block_row == 3'd0) ? previous_used : decoder_qps[above_entry];
 
@@ -420,6 +438,32 @@ module qrm_predictor
       end
     end
 
+  end
+
+  // ------------------------------------------------------------
+  // QP above the next CTB row
+  // ------------------------------------------------------------
+
+  logic       first_column;
+  logic [5:0] bottom_left_entry;
+  logic       bottom_left_written;
+  logic [3:0] bottom_left_index;
+  logic [6:0] bottom_left_qp;
+
+  // Keep the decoder QP of the bottom-left 8 x 8 block of each row's first
+  // CTB for the next row, because the following CTB overwrites the map. A
+  // 64 x 64 CU writes only its last 32 x 32 square and is taken whatever
+  // square it writes.
+  assign first_column        = cfg.ctb64 ? (work.region_x[7:1] == 7'd0) : (work.region_x == 8'd0);
+  assign bottom_left_entry   = {cfg.ctb64, 5'b01010};
+  assign bottom_left_written = (((bottom_left_entry ^ base_held) & mask_held) == 6'd0) | (work.cu_size == 2'd3);
+  assign bottom_left_index   = 4'b1010 & ~mask_held[3:0];
+  assign bottom_left_qp      = (effective_coded & (bottom_left_index >= effective_start)) ? {1'b0, effective_qp} : effective_pred;
+
+  always_ff @(posedge clk) begin
+    if (emit & first_column & bottom_left_written) begin
+      row_above_qp <= bottom_left_qp;
+    end
   end
 
   // ------------------------------------------------------------
