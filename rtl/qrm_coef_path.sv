@@ -13,7 +13,7 @@ module qrm_coef_path
   input  logic                   rst,
   input  logic                   scan_en,
 
-  // configuration, of which the CTB, row and slice fields serve the QP path only
+  // configuration, of which the row and slice fields serve the QP path only
   // verilator lint_off UNUSEDSIGNAL
   input  picture_config_t        cfg,
   // verilator lint_on UNUSEDSIGNAL
@@ -158,6 +158,24 @@ module qrm_coef_path
   logic [15:0] map_intra_read;
   logic [15:0] map_dc_read;
   logic [15:0] map_joint_read;
+  logic        last_region;
+
+  // regions taken at the port
+  qrm_region_sequencer u_regions (
+    .clk             (data_clk),
+    .rst             (rst),
+    .cfg             (cfg),
+    .restart         (start),
+    .advance         (coef_valid & coef_ready & coef_last),
+    .region_x        (),
+    .region_y        (),
+    .region_z        (),
+    .region_map      (),
+    .last_column     (),
+    .last_row        (),
+    .last_in_ctb     (),
+    .last_in_picture (last_region)
+  );
 
   qrm_coef_writer #(
     .N_LANES (N)
@@ -168,6 +186,7 @@ module qrm_coef_path
     .scan_en          (scan_en),
     .run              (run),
     .start            (start),
+    .last_region      (last_region),
     .coef_valid       (coef_valid),
     .coef_ready       (coef_ready),
     .coef_data        (coef_data),

@@ -12,6 +12,7 @@ module qrm_coef_writer #(
   input  logic                  scan_en,
   input  logic                  run,
   input  logic                  start,
+  input  logic                  last_region,
 
   input  logic                  coef_valid,
   output logic                  coef_ready,
@@ -71,6 +72,8 @@ module qrm_coef_writer #(
   logic        pin_dc_last;
   logic        ready_next;
   logic [1:0]  full_view;
+  logic        picture_end;
+  logic        regions_taken;
 
   logic        in_valid;
   logic        in_half;
@@ -109,22 +112,28 @@ module qrm_coef_writer #(
     end
   end
 
-  assign ready_next = run & ~start & ~full_view[fill_half_next] &
+  // The port closes after the picture's last region, since a free half would
+  // otherwise take the next picture's beats before its START.
+  assign picture_end = accept & coef_last & last_region;
+
+  assign ready_next = run & ~start & ~regions_taken & ~picture_end & ~full_view[fill_half_next] &
                       ~(accept & pin_dc_last) & ~(in_valid & in_dc_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      coef_ready <= 1'b0;
-      fill_half  <= 1'b0;
-      in_valid   <= 1'b0;
-      in_half    <= 1'b0;
-      in_dc_last <= 1'b0;
-      in_last    <= 1'b0;
-      in_kind    <= KIND_PLAIN;
+      coef_ready    <= 1'b0;
+      fill_half     <= 1'b0;
+      regions_taken <= 1'b0;
+      in_valid      <= 1'b0;
+      in_half       <= 1'b0;
+      in_dc_last    <= 1'b0;
+      in_last       <= 1'b0;
+      in_kind       <= KIND_PLAIN;
     end else begin
-      coef_ready <= ready_next;
-      fill_half  <= start ? 1'b0 : fill_half_next;
-      in_valid   <= accept;
+      coef_ready    <= ready_next;
+      fill_half     <= start ? 1'b0 : fill_half_next;
+      regions_taken <= ~start & (regions_taken | picture_end);
+      in_valid      <= accept;
       if (accept) begin
         in_half    <= fill_half;
         in_dc_last <= pin_dc_last;
