@@ -118,6 +118,7 @@ module qrm_qp_path
   qrm_qpmap_writer u_writer (
     .clk                (mapper_clk),
     .rst                (rst),
+    .cfg                (cfg),
     .start              (start),
     .accepting          (accepting),
     .qpmap_valid        (qpmap_valid),
