@@ -171,7 +171,12 @@ The block is idle after reset. Software writes the picture registers,
 the tables and the matrices, then writes CTRL.START. STATUS.RUN is then
 1, and coef_ready and qpmap_ready may rise. When the last level beat and
 the last delta QP of the picture's last region have been taken at the
-ports, RUN returns to 0 and both stream readies stay low until the next
+ports, RUN returns to 0.
+
+qpmap_ready is low from the cycle after the picture's last map word is
+taken, and coef_ready from the cycle after the coef_last beat of the
+picture's last region is taken. Both stay low until the next START, so a
+source can present the next picture's first word and beat before that
 START.
 
 While RUN is 1, writes to the picture registers, tables, matrices and
