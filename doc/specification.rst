@@ -372,7 +372,7 @@ Word z of a map holds the unit at z-index z of the CTB: bits 5:0 QP'Y,
 11:6 QP'Cb, 17:12 QP'Cr, upper bits zero. A 32 x 32 CTB uses words 0 to
 63. The QP-map writer fills the free map, and the weight fetch reads one
 word per unit. On a collision in one map the read wins and the write
-waits in a one-word holding register, with qpmap_ready low.
+waits in a two-word holding queue, with qpmap_ready low.
 
 4.2 Scaling-list slots
 ----------------------

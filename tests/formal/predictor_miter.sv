@@ -471,6 +471,7 @@ module predictor_miter
         assert (u_reference.effective_coded == u_mutant.effective_coded);
         assert (u_reference.effective_start == u_mutant.effective_start);
         assert (u_reference.previous_qp == u_mutant.previous_qp);
+        assert (u_reference.row_above_qp == u_mutant.row_above_qp);
         assert (u_reference.head_valid == u_mutant.head_valid);
         assert (u_reference.second_valid == u_mutant.second_valid);
         assert (u_reference.head == u_mutant.head);
