@@ -252,7 +252,10 @@ module qrm_coef_path
   logic          reader_active;
   logic          units_outstanding;
 
-  qrm_coef_reader u_reader (
+  // the reader's credits must equal the queue's entries
+  qrm_coef_reader #(
+    .UNITS (2)
+  ) u_reader (
     .clk               (clk),
     .data_clk          (data_clk),
     .rst               (rst),
@@ -479,19 +482,18 @@ module qrm_coef_path
   logic [255:0] next_recips;
   logic         queue_empty;
 
-  qrm_unit_queue u_queue (
+  qrm_unit_queue #(
+    .UNITS (2)
+  ) u_queue (
     .clk             (clk),
     .data_clk        (data_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .rows_low_write  (rows_low_write),
-    .rows_low_entry  (rows_low_entry),
     .rows_low_data   (rows_half ? {bank_data[3], bank_data[2]} : {bank_data[1], bank_data[0]}),
     .rows_high_write (rows_high_write),
-    .rows_high_entry (rows_high_entry),
     .rows_high_data  (rows_half ? {bank_data[3], bank_data[2]} : {bank_data[1], bank_data[0]}),
     .unit_write      (unit_write),
-    .unit_entry      (unit_entry),
     .unit_info       (unit_info),
     .unit_weights    (unit_weights),
     .unit_recips     (unit_recips),

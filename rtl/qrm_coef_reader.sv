@@ -5,7 +5,9 @@
 
 module qrm_coef_reader
   import qrm_coef_pkg::*;
-(
+#(
+  parameter int UNITS = 2
+) (
   input  logic                          clk,
   input  logic                          data_clk,
   input  logic                          rst,
@@ -299,15 +301,17 @@ module qrm_coef_reader
   // Issue register
   // ------------------------------------------------------------
 
-  logic          issue_valid;
-  logic          issue_phase;
-  logic [1:0]    outstanding;
-  logic          credit;
-  logic          issue_clk;
-  unit_request_t request;
+  localparam int COUNT_WIDTH = $clog2(UNITS + 1);
+
+  logic                   issue_valid;
+  logic                   issue_phase;
+  logic [COUNT_WIDTH-1:0] outstanding;
+  logic                   credit;
+  logic                   issue_clk;
+  unit_request_t          request;
 
   // a unit is read only when the queue has an entry kept for it
-  assign credit     = outstanding != 2'd2;
+  assign credit     = outstanding != COUNT_WIDTH'(UNITS);
   assign issue_free = ~issue_valid | issue_phase;
   assign read_a     = issue_valid & ~issue_phase & credit;
   assign read_b     = issue_valid & issue_phase;
@@ -324,7 +328,7 @@ module qrm_coef_reader
         issue_valid <= load;
         issue_phase <= 1'b0;
       end
-      outstanding <= outstanding + {1'b0, read_a} - {1'b0, unit_pop};
+      outstanding <= outstanding + COUNT_WIDTH'(read_a) - COUNT_WIDTH'(unit_pop);
     end
   end
 
@@ -352,6 +356,6 @@ module qrm_coef_reader
   assign region_read_half = request.half;
 
   assign active_any        = active | issue_valid;
-  assign units_outstanding = outstanding != 2'd0;
+  assign units_outstanding = outstanding != '0;
 
 endmodule

@@ -1,25 +1,24 @@
 // ============================================================
 // qrm_unit_queue.sv
-// Two-unit queue ahead of the beat former
+// Unit queue ahead of the beat former
 // ============================================================
 
 module qrm_unit_queue
   import qrm_coef_pkg::*;
-(
+#(
+  parameter int UNITS = 2
+) (
   input  logic          clk,
   input  logic          data_clk,
   input  logic          rst,
   input  logic          scan_en,
 
   input  logic          rows_low_write,
-  input  logic          rows_low_entry,
   input  logic [127:0]  rows_low_data,
   input  logic          rows_high_write,
-  input  logic          rows_high_entry,
   input  logic [127:0]  rows_high_data,
 
   input  logic          unit_write,
-  input  logic          unit_entry,
   input  unit_info_t    unit_info,
   input  logic [127:0]  unit_weights,
   input  logic [255:0]  unit_recips,
@@ -42,36 +41,42 @@ module qrm_unit_queue
   output logic          empty
 );
 
-  logic [1:0]   valid;
-  logic         head;
-
-  logic [127:0] rows_low [2];
-  logic [127:0] rows_high [2];
-  unit_info_t   info [2];
-  logic [127:0] weights [2];
-  logic [255:0] recips [2];
-  logic [5:0]   qs [2];
-  logic [6:0]   qt [2];
-  logic [3:0]   block [2];
-
   // ------------------------------------------------------------
-  // Occupancy
+  // Pointers and occupancy
   // ------------------------------------------------------------
+
+  // Every pointer is one-hot and steps round the entries in unit order.
+  // The low rows, the high rows and the rest of a unit arrive in three
+  // successive cycles, so each has its own write pointer.
+  logic [UNITS-1:0] valid;
+  logic [UNITS-1:0] head;
+  logic [UNITS-1:0] next;
+  logic [UNITS-1:0] low_entry;
+  logic [UNITS-1:0] high_entry;
+  logic [UNITS-1:0] unit_entry;
+
+  assign next = {head[UNITS-2:0], head[UNITS-1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid <= 2'b00;
-      head  <= 1'b0;
+      valid      <= '0;
+      head       <= UNITS'(1);
+      low_entry  <= UNITS'(1);
+      high_entry <= UNITS'(1);
+      unit_entry <= UNITS'(1);
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (unit_write & (unit_entry == e[0])) begin
-          valid[e] <= 1'b1;
-        end else if (pop & (head == e[0])) begin
-          valid[e] <= 1'b0;
-        end
-      end
+      valid <= (valid & ~(head & {UNITS{pop}})) | (unit_entry & {UNITS{unit_write}});
       if (pop) begin
-        head <= ~head;
+        head <= next;
+      end
+      if (rows_low_write) begin
+        low_entry <= {low_entry[UNITS-2:0], low_entry[UNITS-1]};
+      end
+      if (rows_high_write) begin
+        high_entry <= {high_entry[UNITS-2:0], high_entry[UNITS-1]};
+      end
+      if (unit_write) begin
+        unit_entry <= {unit_entry[UNITS-2:0], unit_entry[UNITS-1]};
       end
     end
   end
@@ -80,7 +85,14 @@ module qrm_unit_queue
   // Entries
   // ------------------------------------------------------------
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  logic [255:0] coefs [UNITS];
+  unit_info_t   info [UNITS];
+  logic [127:0] weights [UNITS];
+  logic [255:0] recips [UNITS];
+  logic [5:0]   qs [UNITS];
+  logic [6:0]   qt [UNITS];
+
+  for (genvar e = 0; e < UNITS; e++) begin : g_entry
     logic         low_clk;
     logic         high_clk;
     logic         unit_clk;
@@ -94,7 +106,7 @@ module qrm_unit_queue
 
     qrm_clock_gate u_low_gate (
       .clk       (data_clk),
-      .enable    (rows_low_write & (rows_low_entry == e[0])),
+      .enable    (rows_low_write & low_entry[e]),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (low_clk)
@@ -102,7 +114,7 @@ module qrm_unit_queue
 
     qrm_clock_gate u_high_gate (
       .clk       (data_clk),
-      .enable    (rows_high_write & (rows_high_entry == e[0])),
+      .enable    (rows_high_write & high_entry[e]),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (high_clk)
@@ -110,7 +122,7 @@ module qrm_unit_queue
 
     qrm_clock_gate u_unit_gate (
       .clk       (data_clk),
-      .enable    (unit_write & (unit_entry == e[0])),
+      .enable    (unit_write & unit_entry[e]),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (unit_clk)
@@ -132,32 +144,45 @@ module qrm_unit_queue
       entry_qt      <= unit_qt;
     end
 
-    assign rows_low[e]  = entry_rows_low;
-    assign rows_high[e] = entry_rows_high;
-    assign info[e]      = entry_info;
-    assign weights[e]   = entry_weights;
-    assign recips[e]    = entry_recips;
-    assign qs[e]        = entry_qs;
-    assign qt[e]        = entry_qt;
-    assign block[e]     = entry_info.block;
+    assign coefs[e]   = {entry_rows_high, entry_rows_low};
+    assign info[e]    = entry_info;
+    assign weights[e] = entry_weights;
+    assign recips[e]  = entry_recips;
+    assign qs[e]      = entry_qs;
+    assign qt[e]      = entry_qt;
   end
 
   // ------------------------------------------------------------
   // Head and next
   // ------------------------------------------------------------
 
-  assign head_valid   = valid[head];
-  assign head_info    = info[head];
-  assign head_coefs   = {rows_high[head], rows_low[head]};
-  assign head_weights = weights[head];
-  assign head_recips  = recips[head];
-  assign head_qs      = qs[head];
-  assign head_qt      = qt[head];
-  assign next_valid   = valid[~head];
-  assign next_block   = block[~head];
-  assign next_coefs   = {rows_high[~head], rows_low[~head]};
-  assign next_weights = weights[~head];
-  assign next_recips  = recips[~head];
-  assign empty        = valid == 2'b00;
+  always_comb begin
+    head_info    = '0;
+    head_coefs   = '0;
+    head_weights = '0;
+    head_recips  = '0;
+    head_qs      = '0;
+    head_qt      = '0;
+    next_block   = '0;
+    next_coefs   = '0;
+    next_weights = '0;
+    next_recips  = '0;
+    for (int e = 0; e < UNITS; e++) begin
+      head_info    |= info[e] & {$bits(unit_info_t){head[e]}};
+      head_coefs   |= coefs[e] & {256{head[e]}};
+      head_weights |= weights[e] & {128{head[e]}};
+      head_recips  |= recips[e] & {256{head[e]}};
+      head_qs      |= qs[e] & {6{head[e]}};
+      head_qt      |= qt[e] & {7{head[e]}};
+      next_block   |= info[e].block & {4{next[e]}};
+      next_coefs   |= coefs[e] & {256{next[e]}};
+      next_weights |= weights[e] & {128{next[e]}};
+      next_recips  |= recips[e] & {256{next[e]}};
+    end
+  end
+
+  assign head_valid = |(valid & head);
+  assign next_valid = |(valid & next);
+  assign empty      = ~|valid;
 
 endmodule
