@@ -324,7 +324,7 @@ registers at SS, and the latest and earliest must lie within 178.6 ps
 
 The weight read lies ahead of the requantizer. A beat of 5 or 6
 coefficients can straddle two units and three rows, so the reader and the
-weight fetch work a unit at a time, two rows per cycle, into a two-unit
+weight fetch work a unit at a time, two rows per cycle, into a three-unit
 queue from which the beat former takes N coefficients per cycle. This
 keeps every SRAM at one access per cycle for every N.
 

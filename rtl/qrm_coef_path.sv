@@ -252,9 +252,12 @@ module qrm_coef_path
   logic          reader_active;
   logic          units_outstanding;
 
-  // the reader's credits must equal the queue's entries
+  // A unit refilled after a pop is usable five cycles after the pop, and a
+  // beat that straddles needs the next unit by then. Two units last at least
+  // five cycles at six lanes, so the queue holds three, and the reader's
+  // credits must equal the queue's entries.
   qrm_coef_reader #(
-    .UNITS (2)
+    .UNITS (3)
   ) u_reader (
     .clk               (clk),
     .data_clk          (data_clk),
@@ -483,7 +486,7 @@ module qrm_coef_path
   logic         queue_empty;
 
   qrm_unit_queue #(
-    .UNITS (2)
+    .UNITS (3)
   ) u_queue (
     .clk             (clk),
     .data_clk        (data_clk),

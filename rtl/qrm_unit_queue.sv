@@ -6,7 +6,7 @@
 module qrm_unit_queue
   import qrm_coef_pkg::*;
 #(
-  parameter int UNITS = 2
+  parameter int UNITS = 3
 ) (
   input  logic          clk,
   input  logic          data_clk,
