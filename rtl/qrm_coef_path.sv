@@ -380,14 +380,11 @@ module qrm_coef_path
   logic [63:0]  recip0_data;
   logic [63:0]  recip1_data;
   logic         rows_low_write;
-  logic         rows_low_entry;
   logic         rows_high_write;
-  logic         rows_high_entry;
   logic [5:0]   mapper_qp;
   logic [1:0]   mapper_comp;
   logic [6:0]   mapper_qt;
   logic         unit_write;
-  logic         unit_entry;
   unit_info_t   unit_info;
   logic [127:0] unit_weights;
   logic [255:0] unit_recips;
@@ -419,14 +416,11 @@ module qrm_coef_path
     .qpmap_read_address (qpmap_read_address),
     .qpmap_read_data    (qpmap_read_data[17:0]),
     .rows_low_write     (rows_low_write),
-    .rows_low_entry     (rows_low_entry),
     .rows_high_write    (rows_high_write),
-    .rows_high_entry    (rows_high_entry),
     .mapper_qp          (mapper_qp),
     .mapper_comp        (mapper_comp),
     .mapper_qt          (mapper_qt),
     .unit_write         (unit_write),
-    .unit_entry         (unit_entry),
     .unit_info          (unit_info),
     .unit_weights       (unit_weights),
     .unit_recips        (unit_recips),

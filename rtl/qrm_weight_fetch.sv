@@ -33,16 +33,13 @@ module qrm_weight_fetch
   input  logic [17:0]   qpmap_read_data,
 
   output logic          rows_low_write,
-  output logic          rows_low_entry,
   output logic          rows_high_write,
-  output logic          rows_high_entry,
 
   output logic [5:0]    mapper_qp,
   output logic [1:0]    mapper_comp,
   input  logic [6:0]    mapper_qt,
 
   output logic          unit_write,
-  output logic          unit_entry,
   output unit_info_t    unit_info,
   output logic [127:0]  unit_weights,
   output logic [255:0]  unit_recips,
@@ -136,36 +133,21 @@ module qrm_weight_fetch
   logic        capture_a;
   logic        capture_b;
   logic        expand;
-  logic        reserve;
-  logic        entry_a;
-  logic        fetch_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_a   <= 1'b0;
       capture_b   <= 1'b0;
       expand      <= 1'b0;
-      reserve     <= 1'b0;
-      entry_a     <= 1'b0;
-      fetch_entry <= 1'b0;
     end else begin
       capture_a <= read_a;
       capture_b <= read_b;
       expand    <= capture_b;
-      if (read_a) begin
-        reserve <= ~reserve;
-        entry_a <= reserve;
-      end
-      if (read_b) begin
-        fetch_entry <= entry_a;
-      end
     end
   end
 
   assign rows_low_write  = capture_a;
-  assign rows_low_entry  = entry_a;
   assign rows_high_write = capture_b;
-  assign rows_high_entry = fetch_entry;
 
   // ------------------------------------------------------------
   // Capture registers
@@ -297,7 +279,6 @@ module qrm_weight_fetch
   assign mapper_comp = fetch_info.comp;
   assign unit_qt     = mapper_qt;
   assign unit_write  = expand;
-  assign unit_entry  = fetch_entry;
   assign unit_info   = fetch_info;
 
   assign busy = read_a | read_b | capture_a | capture_b | expand;
