@@ -965,6 +965,16 @@ CASES = [
     CaseSpec("workload", "Sustained workload, full beats, realistic levels",
              HEVC, VVC, 160, 128, 16, 64, full_beats=True, profile="normal",
              cu_range=(8, 32), tb_split=0.3, zero_tb=0.3, offsets="random"),
+    # Both pictures of a handover run under one configuration, so their
+    # matrices are flat and their registers equal.
+    CaseSpec("handover_a", "First of two pictures sent without a gap, full beats",
+             HEVC, 0, 32, 32, 16, 32, full_beats=True, slice_qp=32,
+             source_weights="flat", target_weights="flat"),
+    CaseSpec("handover_b", "Second of two pictures sent without a gap, full beats",
+             HEVC, 0, 32, 32, 16, 32, full_beats=True, slice_qp=32,
+             source_weights="flat", target_weights="flat"),
+    CaseSpec("long_tb32", "Long picture of 32x32 TBs for the rate at every lane count",
+             HEVC, 0, 256, 128, 32, 32, full_beats=True, cu_range=(32, 32), tb_range=(32, 32)),
 ]
 
 # Seeds follow the case name, so adding a case leaves the others unchanged.
