@@ -1312,6 +1312,8 @@ module rivoli_qrm_tb;
   function automatic name_list_t case_set(string set);
     case (set)
       "workload": return split_names("workload");
+      "handover": return split_names("handover_a,handover_b");
+      "rate":     return split_names("long_tb32");
       "small":    return split_names("smoke,group16");
       "config":   return split_names("edge_72x40_mixed,smoke");
       "pairs":    return split_names({"pair_avc_hevc,pair_avc_vvc,pair_hevc_hevc,pair_hevc_vvc,smoke"});
@@ -2036,6 +2038,267 @@ module rivoli_qrm_tb;
     group_end($sformatf("%0d level beats", level_total));
   endtask
 
+  // ------------------------------------------------------------
+  // Two pictures on streams that never pause
+  // ------------------------------------------------------------
+
+  localparam int RUN_FALL_LIMIT    = 20;
+  localparam int OUTPUT_WAIT_LIMIT = 3000;
+
+  logic [127:0] held_coef  [$];
+  logic [63:0]  held_qpmap [$];
+  int           held_coef_next    = 0;
+  int           held_qpmap_next   = 0;
+  int           first_coef_beats  = 0;
+  int           first_qpmap_words = 0;
+  bit           held_stop         = 1'b0;
+  bit           held_done         = 1'b1;
+  bit           second_started    = 1'b0;
+  int           early_beats       = 0;
+  int           early_words       = 0;
+  longint       first_coef_end    = -1;
+  longint       first_qpmap_end   = -1;
+
+  function automatic string cycles_text(longint count);
+    if (count == 1)
+      return "1 cycle";
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  // Both streams keep valid high from START until their data runs out,
+  // with the second picture's data right behind the first's. Until the
+  // second START is sent, the ready of a stream that has delivered the
+  // first picture must stay low.
+  task automatic drive_held_streams();
+    held_coef_next  = 0;
+    held_qpmap_next = 0;
+    held_done       = 1'b0;
+
+    while (!held_stop && (held_coef_next < held_coef.size() || held_qpmap_next < held_qpmap.size())) begin
+      @(negedge clk);
+      coef_valid = held_coef_next < held_coef.size();
+      if (coef_valid)
+        put_coefficients(held_coef[held_coef_next]);
+      qpmap_valid = held_qpmap_next < held_qpmap.size();
+      if (qpmap_valid)
+        put_qpmap(held_qpmap[held_qpmap_next]);
+
+      @(posedge strobe);
+      if (!second_started && held_coef_next >= first_coef_beats && coef_ready) begin
+        if (early_beats == 0)
+          fail($sformatf("coef_ready is high %s after the coef_last beat of %s was taken, before START",
+                         cycles_text(cycle + 1 - first_coef_end), case_name));
+        if (coef_valid)
+          early_beats++;
+      end
+      if (!second_started && held_qpmap_next >= first_qpmap_words && qpmap_ready) begin
+        if (early_words == 0)
+          fail($sformatf("qpmap_ready is high %s after the last QP word of %s was taken, before START",
+                         cycles_text(cycle + 1 - first_qpmap_end), case_name));
+        if (qpmap_valid)
+          early_words++;
+      end
+
+      if (coef_valid && coef_ready) begin
+        held_coef_next++;
+        coef_taken++;
+        outputs_forbidden = 1'b0;
+        if (held_coef_next == first_coef_beats)
+          first_coef_end = cycle + 1;
+      end
+      if (qpmap_valid && qpmap_ready) begin
+        held_qpmap_next++;
+        qpmap_taken++;
+        if (held_qpmap_next == first_qpmap_words)
+          first_qpmap_end = cycle + 1;
+      end
+    end
+
+    // the last handshake completes at the coming edge
+    @(negedge clk);
+    coef_valid  = 1'b0;
+    qpmap_valid = 1'b0;
+    held_done   = 1'b1;
+  endtask
+
+  // Waits for every output of the case, or fails once no output has been
+  // taken for OUTPUT_WAIT_LIMIT cycles.
+  task automatic wait_outputs(output bit complete);
+    int     quiet;
+    int     seen;
+    quiet = 0;
+    seen  = 0;
+    while (outputs_remaining() && quiet < OUTPUT_WAIT_LIMIT) begin
+      @(negedge clk);
+      if (level_next + dqp_next != seen) begin
+        seen  = level_next + dqp_next;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    complete = !outputs_remaining();
+    if (!complete)
+      fail($sformatf("%s hangs: no output for %0d cycles, %0d of %0d level beats and %0d of %0d delta QPs out, %s",
+                     case_name, OUTPUT_WAIT_LIMIT, level_next - 1, level_total, dqp_next - 1, dqp_total,
+                     $sformatf("%0d coefficient beats and %0d QP words in since START", coef_taken, qpmap_taken)));
+  endtask
+
+  // Reads STATUS until RUN is 0. A read taken more than RUN_FALL_LIMIT
+  // cycles after the picture's last output that still shows RUN fails.
+  task automatic check_run_falls(input longint outputs_done);
+    axi_result_t result;
+    longint      delay;
+    delay = -1;
+    for (int poll = 0; poll < RUN_POLLS; poll++) begin
+      axi_read(REG_STATUS, result);
+      if (result.response != RESP_OKAY) begin
+        fail($sformatf("STATUS read after %s answered %s", case_name, response_name(result.response)));
+        return;
+      end
+      if (!result.data[0]) begin
+        delay = result.taken - outputs_done;
+        break;
+      end
+      if (result.taken - outputs_done > RUN_FALL_LIMIT)
+        break;
+    end
+    if (delay < 0)
+      fail($sformatf("STATUS.RUN still reads 1 in a read taken %0d cycles after the last output of %s, limit %0d",
+                     result.taken - outputs_done, case_name, RUN_FALL_LIMIT));
+    else if (result.data != 0)
+      fail($sformatf("STATUS reads %h after %s, expected 0", result.data, case_name));
+    else
+      $display("NOTE  STATUS.RUN reads 0 in a read taken %0d cycles after the last output of %s", delay, case_name);
+  endtask
+
+  task automatic test_handover();
+    name_list_t  names;
+    string       first;
+    string       second;
+    axi_result_t result;
+    longint      outputs_done;
+    bit          complete;
+
+    names  = run_cases("handover");
+    first  = names[0];
+    second = names[1];
+    steady_traffic();
+
+    // One configuration serves both pictures, since no register may
+    // change between them. The second case's writes go first.
+    group_begin($sformatf("picture %s, %s right behind", first, second));
+    load_case(second);
+    write_case_config();
+    held_coef.delete();
+    held_qpmap.delete();
+    for (int i = 1; i <= coef_total; i++)
+      held_coef.push_back(coef_mem[i]);
+    for (int i = 1; i <= qpmap_total; i++)
+      held_qpmap.push_back(qpmap_mem[i]);
+
+    prepare_picture(first);
+    for (int i = coef_total; i >= 1; i--)
+      held_coef.push_front(coef_mem[i]);
+    for (int i = qpmap_total; i >= 1; i--)
+      held_qpmap.push_front(qpmap_mem[i]);
+    first_coef_beats  = coef_total;
+    first_qpmap_words = qpmap_total;
+    second_started    = 1'b0;
+    held_stop         = 1'b0;
+
+    arm_picture();
+    idle_expected = 1'b0;
+    write_expect(REG_CTRL, 32'h1, RESP_OKAY, $sformatf("START of %s", first));
+    fork
+      drive_held_streams();
+    join_none
+
+    wait_outputs(complete);
+    outputs_done = cycle;
+    if (complete)
+      check_run_falls(outputs_done);
+    if (coef_taken < first_coef_beats || qpmap_taken < first_qpmap_words)
+      fail($sformatf("%s gave every output but took only %0d of %0d coefficient beats and %0d of %0d QP words",
+                     case_name, coef_taken, first_coef_beats, qpmap_taken, first_qpmap_words));
+    group_end($sformatf("%0d level beats, %0d delta QPs", level_total, dqp_total));
+
+    // the second picture, from the same held streams
+    group_begin($sformatf("picture %s after START", second));
+    load_case(second);
+    arm_picture();
+    second_started = 1'b1;
+    if (early_beats > 0 || early_words > 0)
+      $display("NOTE  %0d coefficient beats and %0d QP words of %s were taken before its START",
+               early_beats, early_words, second);
+    axi_write(REG_CTRL, 32'h1, 4'hF, result);
+    if (result.response != RESP_OKAY)
+      fail($sformatf("START of %s answered %s, expected OKAY", second, response_name(result.response)));
+
+    wait_outputs(complete);
+    outputs_done = cycle;
+    if (complete) begin
+      while (!held_done && cycle < outputs_done + 1000)
+        @(negedge clk);
+      if (!held_done)
+        fail($sformatf("%s gave every output but its streams still hold %0d coefficient beats and %0d QP words",
+                       case_name, held_coef.size() - held_coef_next, held_qpmap.size() - held_qpmap_next));
+      check_run_falls(outputs_done);
+    end
+    held_stop = 1'b1;
+    while (!held_done)
+      @(negedge clk);
+    picture_armed = 1'b0;
+    idle_expected = complete;
+    group_end($sformatf("%0d level beats, %0d delta QPs", level_total, dqp_total));
+  endtask
+
+  // ------------------------------------------------------------
+  // Level rate of long segments
+  // ------------------------------------------------------------
+
+  localparam real RATE_PER_LANE = 0.9;
+
+  // The rate is taken between the cycles in which a quarter and three
+  // quarters of the levels have left, so that the start and the drain
+  // of the picture do not count.
+  task automatic test_rate();
+    name_list_t names;
+    longint     total;
+    longint     start_cycle;
+    longint     start_levels;
+    longint     end_cycle;
+    longint     end_levels;
+    real        rate;
+
+    names = run_cases("rate");
+    steady_traffic();
+    group_begin("level rate of long segments");
+    prepare_picture(names[0]);
+    total = 0;
+    for (int i = 1; i <= level_total; i++)
+      total += longint'(level_mem[i][98:96]);
+
+    launch_picture();
+    while (!stream_stop && levels_out < total / 4)
+      @(negedge clk);
+    start_cycle  = cycle;
+    start_levels = levels_out;
+    while (!stream_stop && levels_out < 3 * total / 4)
+      @(negedge clk);
+    end_cycle  = cycle;
+    end_levels = levels_out;
+    finish_picture();
+
+    rate = real'(end_levels - start_levels) / real'(end_cycle - start_cycle);
+    $display("RATE  %0d levels in %0d cycles over the middle half of %s, %.3f levels per cycle, %.3f per lane",
+             end_levels - start_levels, end_cycle - start_cycle, case_name, rate, rate / lanes);
+    if (rate < RATE_PER_LANE * lanes)
+      fail($sformatf("%.3f levels per lane per cycle over the middle half of %s at %0d lanes, below %.2f",
+                     rate / lanes, case_name, lanes, RATE_PER_LANE));
+    group_end($sformatf("%.3f levels per cycle", rate));
+  endtask
+
   // ============================================================
   // Main
   // ============================================================
@@ -2080,6 +2343,8 @@ module rivoli_qrm_tb;
       "reset_sweep": test_reset_sweep();
       "config":      test_config();
       "fields":      test_fields();
+      "handover":    test_handover();
+      "rate":        test_rate();
       default:       stop_now($sformatf("unknown test %s", test));
     endcase
 
