@@ -81,7 +81,9 @@
       "+test=axi_reset +seed=6",
       "+test=reset_sweep",
       "+test=config +seed=7",
-      "+test=fields"
+      "+test=fields",
+      "+test=handover",
+      "+test=rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,8 @@ runs=(
   "+test=cases +set=edges +seed=2"
   "+test=cases +set=extremes +seed=3"
   "+test=cases +set=groups +seed=4"
+  "+test=handover"
+  "+test=rate"
 )
 passed=0
 failed=0
@@ -41,10 +43,11 @@ for lanes in 4 5 6; do
     if timeout 120 "$folder/obj/simv" $run +period_ns=0.893 > "$folder/$name.log" 2>&1 \
        && grep -q "^BENCH PASS" "$folder/$name.log" && ! grep -q "BENCH FAIL" "$folder/$name.log"; then
       passed=$((passed + 1))
-      echo "PASS  n$lanes $run  $(grep -h '^FIGURE coefficients' "$folder/$name.log" || true)"
+      echo "PASS  n$lanes $run  $(grep -h '^FIGURE coefficients\|^RATE' "$folder/$name.log" || true)"
     else
       failed=$((failed + 1))
       echo "FAIL  n$lanes $run  (see $folder/$name.log)"
+      grep -h '^ERROR\|^RATE' "$folder/$name.log" | head -5 | sed 's/^/      /' || true
     fi
   done
 done
