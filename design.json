@@ -82,8 +82,7 @@
       "+test=reset_sweep",
       "+test=config +seed=7",
       "+test=fields",
-      "+test=handover",
-      "+test=rate"
+      "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",

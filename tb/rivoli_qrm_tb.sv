@@ -1320,7 +1320,8 @@ module rivoli_qrm_tb;
       "edges":    return split_names({"edge_40x56_mean48,edge_72x40_mixed,edge_72x40_uniform,",
                                       "edge_avc_48x48_uniform,edge_avc_80x48_mixed,",
                                       "row_reset_on,row_reset_off,row_reset_vvc,",
-                                      "delta_wrap_hevc,delta_wrap_vvc"});
+                                      "row_above_vvc,row_above_vvc_reset,row_above_cu64_vvc,",
+                                      "delta_wrap_hevc,delta_wrap_vvc,delta_wrap_vvc_row"});
       "extremes": return split_names({"extreme_levels,extreme_qp_high,extreme_qp_high_avc,extreme_qp_low,",
                                       "extreme_qp_low_avc,extreme_qp_low_vvc,extreme_weights_avc,",
                                       "extreme_weights_hevc,clip_output,avc_dc_max_hevc,avc_dc_max_vvc,",
@@ -2345,6 +2346,10 @@ module rivoli_qrm_tb;
       "fields":      test_fields();
       "handover":    test_handover();
       "rate":        test_rate();
+      "streams": begin
+        test_handover();
+        test_rate();
+      end
       default:       stop_now($sformatf("unknown test %s", test));
     endcase
 

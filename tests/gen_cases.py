@@ -935,6 +935,8 @@ CASES = [
     CaseSpec("row_above_vvc_reset", "Same picture as row_above_vvc with ctb_row_reset set",
              HEVC, VVC, 64, 96, 16, 32, row_reset=1, slice_qp=70, qp_range=(5, 20),
              cu_range=(8, 16), group_qps=((0, 16, 9), (48, 16, 13), (0, 32, 5)), seed=901),
+    CaseSpec("row_above_cu64_vvc", "CUs of 32x32 and 64x64 over three CTB rows of 64, VVC target",
+             HEVC, VVC, 128, 192, 8, 64, cu_range=(32, 64), cu_split=0.4, zero_cu=0.3),
     CaseSpec("joint_cbcr", "Joint Cb-Cr TBs in the Cb places, VVC target",
              HEVC, VVC, 64, 32, 8, 32, joint=0.6, offsets="random", cu_range=(8, 16),
              profile="heavy"),
@@ -949,9 +951,12 @@ CASES = [
     CaseSpec("delta_wrap_hevc", "Deltas of 31, 32, -32 and -33 around the HEVC wrap",
              HEVC, 0, 64, 128, 32, 32, cu_range=(32, 32), pattern="late", slice_qp=32,
              qp_mode="sequence", qp_sequence=(63, 31, 63, 30, 63, 32, 0, 33)),
-    CaseSpec("delta_wrap_vvc", "Deltas of 37, 38, -38 and -39 around the VVC wrap",
+    CaseSpec("delta_wrap_vvc", "Deltas of 38, -37, -38 and -39 around the VVC wrap",
              HEVC, VVC, 64, 128, 32, 32, cu_range=(32, 32), pattern="late", slice_qp=25,
              qp_mode="sequence", qp_sequence=(63, 25, 63, 26, 63, 24, 62, 0)),
+    CaseSpec("delta_wrap_vvc_row", "Deltas of 37, 38, -38 and -39 in one CTB row, VVC target",
+             HEVC, VVC, 256, 32, 32, 32, cu_range=(32, 32), pattern="late", slice_qp=25,
+             qp_mode="sequence", qp_sequence=(62, 25, 63, 25, 0, 39, 0, 38)),
     # At QP' 3 (Q = 18396) the reciprocals of these weights carry out of bit
     # 15 of the lanes' R times Q adder and propagate through bits 16 to 18.
     CaseSpec("factor_carry", "Target weights and QP' where R times Q carries far",

@@ -20,8 +20,10 @@ export QRM_FLOW_SDC           = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Hold is repaired with a margin at both corners, because sign-off loads
-# one corner at a time and the SRAM inputs need about 50 ps. The setup
-# margin also bars a hold buffer from a path with less setup slack than
-# that: on run4, two hold buffers on an input path cost 33 ps of setup.
-export HOLD_SLACK_MARGIN      = 10
+# one corner at a time and the SRAM inputs need about 50 ps. Sign-off read
+# hold on scan hops between units up to 13 ps below global routing's
+# estimate (run10), hence 16 ps. The setup margin also bars a hold buffer
+# from a path with less setup slack than that: on run4, two hold buffers
+# on an input path cost 33 ps of setup.
+export HOLD_SLACK_MARGIN      = 16
 export SETUP_SLACK_MARGIN     = 10
