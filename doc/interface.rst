@@ -166,7 +166,8 @@ HEVC target and modulo 76 for VVC.
 level_valid and dqp_valid fall only after a handshake. A level beat
 waits for level_ready in the two-entry buffer, and while the buffer is
 full the requantizer holds. dqp_ready back-pressure holds the predictor
-and, through it, the reader at the next effective group.
+and, through it, the reader at the next effective group. While a delta
+QP waits, the levels of at most five further effective groups leave.
 
 3. Picture control
 ==================
@@ -175,7 +176,8 @@ The block is idle after reset. Software writes the picture registers,
 the tables and the matrices, then writes CTRL.START. STATUS.RUN is then
 1, and coef_ready and qpmap_ready may rise. When the last level beat and
 the last delta QP of the picture's last region have been taken at the
-ports, RUN returns to 0.
+ports, RUN returns to 0. A STATUS read whose address is taken one
+clk cycle or more after the last of these handshakes returns RUN 0.
 
 qpmap_ready is low from the cycle after the picture's last map word is
 taken, and coef_ready from the cycle after the coef_last beat of the
