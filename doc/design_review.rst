@@ -105,7 +105,7 @@ The findings on the first plan are listed below.
      - Medium
      - Beats never cross a TB or a group, and may straddle two units of
        one TB.
-     - tests/lanes/run.sh: the bench at N = 4, 5 and 6, 15 runs pass.
+     - tests/lanes/run.sh: the bench at N = 4, 5 and 6, 21 runs pass.
    * - DR-11
      - A bare output register as its own lane stage breaks the stage
        balance window.
@@ -622,7 +622,8 @@ driver at each SRAM clock pin.
      - The idle run has no AXI traffic, while configuration writes between
        pictures open the SRAM and table gates.
      - Medium
-     - Not changed in release 1.1, since the bench is locked (R8-7).
+     - Not changed, since the idle run defines the activity of the idle
+       power figure.
      - None.
    * - R9-7
      - A flat 5% derate may not cover small RVT cells in long chains.
@@ -635,3 +636,50 @@ driver at each SRAM clock pin.
      - The specification states that the chains, the 8 ps rule and the
        20 ps enable rule are judged at SS on placement estimates.
      - Review of the specification.
+
+10. Findings at the ports of release 1.0
+========================================
+
+The port behaviour of release 1.0 was checked against the specification,
+the interface and the standards that they name. Three faults of the RTL
+came out, each shown on a concrete input, and each is mended in the RTL
+with a bench test that fails on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P10-1
+     - A source that presents the next picture right behind the current
+       one has its words and beats taken before the next START. A buffer
+       half then holds a region that is never read, RUN stays 1 and the
+       block hangs until rst_n.
+     - High
+     - Both stream pins count the picture's regions. qpmap_ready falls
+       after the last map word and coef_ready after the last region's
+       coef_last beat, until the next START.
+     - Bench run ``streams`` (two pictures on held streams) at N = 4,
+       and ``handover`` in tests/lanes/run.sh at N = 4, 5 and 6.
+   * - P10-2
+     - With a VVC target, the first quantization group of a CTB row was
+       predicted from the previous QP instead of the CU above, as H.266
+       clause 8.7.1 requires.
+     - High
+     - The predictor keeps the decoder QP of the first CTB's bottom-left
+       8 x 8 block for the next row. The specification, the reference
+       model and the RTL take the CU above.
+     - Cases row_above_vvc, row_above_vvc_reset and row_above_cu64_vvc,
+       and six cases whose delta QPs changed.
+   * - P10-3
+     - At five and six lanes the reader refilled the two-unit queue too
+       late, so the beat former sent about four levels a cycle.
+     - Medium
+     - A three-unit queue with three credits covers the refill loop at
+       every N from 4 to 6.
+     - ``rate`` in tests/lanes/run.sh fails below 0.9 levels per lane per
+       cycle. It reads 0.990 to 1.000 at N = 4 to 6.
