@@ -18,10 +18,28 @@ set signal_layers      {M2 M7}
 
 set failures 0
 
+# A miss listed in signoff/pending under placed_RULE is printed as open and
+# does not fail the check. A listed rule that passes fails, so that its row
+# is removed.
+set pending_keys {}
+set pending_file [open signoff/pending]
+foreach line [split [read $pending_file] "\n"] {
+  if {[regexp {^(placed_\S+)} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $pending_file
+
 proc ::report {rule passed detail} {
-  global failures
-  if {$passed} {
+  global failures pending_keys
+  set listed [expr {"placed_$rule" in $pending_keys}]
+  if {$passed && !$listed} {
     puts [format "PASS  %-18s %s" $rule $detail]
+  } elseif {$passed} {
+    puts [format "FAIL  %-18s %s, but placed_$rule stands in signoff/pending" $rule $detail]
+    incr failures
+  } elseif {$listed} {
+    puts [format "OPEN  %-18s %s (signoff/pending)" $rule $detail]
   } else {
     puts [format "FAIL  %-18s %s" $rule $detail]
     incr failures
@@ -31,8 +49,10 @@ proc ::report {rule passed detail} {
 # Runs one rule body. A rule that stops with an error has not been checked,
 # so it counts as a miss.
 proc ::rule {name body} {
+  global failures
   if {[catch {uplevel #0 $body} message]} {
-    report $name 0 "not evaluated: $message"
+    puts [format "FAIL  %-18s not evaluated: %s" $name $message]
+    incr failures
   }
 }
 
