@@ -16,43 +16,35 @@ requantizer lanes.
 rivoli_qrm: 29 passed`. It misses one target of the specification, idle
 power (16.32% against 15%), and stays buildable from its own checkout.
 
-Release 1.1, for idle power, is not made yet. Its design is in place on
-main: each SRAM is clocked through a gate that its access enable opens,
-the tree builder's balancing chains run in BUFx2 RVT cells, and global
-routing's hold repair takes 10 ps more at the SRAM clock pins. run10
-(runs/run10.rst) is that design from an empty build folder at fourteen
-threads, routed with 0 violations. After the tree its idle power is
-13.17% of the workload's (run9's tree 15.30%). `make signoff` on run10
-in a clean clone of commit fdf9446 gave `SIGNOFF FAIL` on four checks:
+Release 1.1 is not made yet. Its design is on main:
 
-* equiv and rtl, on the QP maps' SRAM gates, which the floorplan step
-  for one gate level moved to the root clock with a joint enable;
-* slack, hold misses of -2.79 ps at SS and -0.89 ps at FF on three scan
-  inputs;
-* clocks, clock slew of 60.09 ps at TT on two pins against 60 ps.
+* Idle power. Each SRAM is clocked through a gate that its access
+  enable opens, the tree builder's balancing chains run in BUFx2 RVT
+  cells, and global routing's hold repair takes more margin at the SRAM
+  clock pins (run10, runs/run10.rst: 14.26% routed).
+* Three port faults of release 1.0, mended with bench tests that fail on
+  it (doc/design_review.rst, section 10). qpmap_ready and coef_ready now
+  fall after the picture's last map word and last region, so a source
+  that runs ahead no longer hangs the block. A VVC target predicts the
+  first group of each CTB row from the CU above (H.266 clause 8.7.1),
+  which changed the expected delta QPs of six cases. A three-unit
+  coefficient queue lets five and six lanes run at 0.993 and 0.990
+  levels per lane per cycle on long TBs (0.695 and 0.661 before).
+* Global routing repairs hold with a 16 ps margin, since sign-off read
+  scan hops up to 13 ps below the estimate on run10.
 
-Setup is +19.7 ps at SS, the worst SRAM hold at FF went from +1.48 to
-+15.2 ps, and routing, DRC, LVS, IR drop and electrical pass. The
-project's checks pass on run10, idle power among them at 14.26% (2.364
-of 16.577 mW, routed and extracted). Commit
-90ae29f clocks the QP maps from clk with the mapper gate's enable in
-their access enables, so that no SRAM gate moves, and bounds the slew of
-the tree stage's downsizing. run11 built it through the tree stage
-from an empty build folder, with 13.40% idle power after the tree and
--8.75 ps of setup after the tree stage's repair, and global routing
-repaired it to +8.82 ps with 2,729 hold buffers; it is not yet
-detail-routed or signed off. The hold misses on the
-scan inputs are still open. The release build then runs from an empty
-build folder on its commit.
+run12 is that design (commit c20941f) in `make signoff` from an empty
+build folder at fourteen threads. It had reached global routing when
+this README was written, with +0.4 ps of setup after the routing
+stage's setup repair; its results are not in yet.
 
-The release build uses fourteen threads, the Makefile's default. Every
-stage's stamp carries the thread count, because placement, the tree,
-repair and routing give the same database only at the same count.
-
-RTL freeze is declared at commit f01cda7. Two changes came since: the
-lanes' reset distribution register (commit 7a0e64e), for the fanout
-rule, and the SRAM wrappers' clock gates (commit 92e0feb), for idle
-power.
+The outline stays as fixed at RTL freeze (commit f01cda7). The changes
+since then (the lanes' reset register, the SRAM gates and the port
+fixes) raise utilization at floorplan to 55.74% against the 54% of the
+freeze, which stands in signoff/pending. The release build uses
+fourteen threads, the Makefile's default. Every stage's stamp carries
+the thread count, because placement, the tree, repair and routing give
+the same database only at the same count.
 
 ![Routed layout](runs/images/routed.png)
 
@@ -60,13 +52,16 @@ The picture is drawn from run10's final database (`make routed-image`):
 macros outlined and named, standard cells shaded by unit and density,
 signal wires as a light haze, no power straps.
 
-Still open: release 1.1 and the four sign-off failures above; idle power
-on a routed database that passes sign-off; the port-skew room of clk
-(5.4 ps on run10, where the closure asks for 10 ps); one mutant survivor
-(seed 2 number 23, a gate clock inverted) argued, not proved; the ECO's
-routing, which has not finished on any database (off by default); and
-the items in signoff/pending. The figures of this README come from run9
-unless marked run10, and from the CI of commit e8b8dd2.
+Still open: release 1.1, which needs a routed database that passes
+sign-off (run10 failed equiv, rtl, slack and clocks, each addressed on
+main since); the port-skew room of clk (5.4 ps on run10, where the
+closure asks for 10 ps); one mutant survivor (seed 2 number 23, a gate
+clock inverted) argued, not proved; the ECO's routing, which has not
+finished on any database (off by default); doc/integration.rst and the
+hand-off views, still run9's; and the items in signoff/pending. The
+figures of this README come from run9 unless marked run10, and from
+the CI of commit 961e16b (25 minutes in a clean clone, beside a flow
+run).
 
 ## Targets and measured results
 
@@ -82,7 +77,7 @@ e8b8dd2.
 |---|---|---|---|
 | Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +17.0 ps at SS (u_config/u_request to u_config/u_answer) | run9, sign-off |
 | Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF. run10: -2.79 ps at SS on a scan input, SRAM inputs +15.2 ps or more at FF | run9 and run10, sign-off |
-| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4 | run9, sign-off bench |
+| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4; 3802 on main | run9, sign-off bench; CI of 961e16b |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run9, sign-off bench |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run9, sign-off |
 | Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist | run9, sign-off |
@@ -97,8 +92,8 @@ e8b8dd2.
 | Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run9, checks/cell_mix.tcl |
 | Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run10: 14.26% routed (2.364 of 16.577 mW), 13.17% after the tree, on a database that fails sign-off | run9 and run10, checks/idle_power |
 | Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
-| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan | run6 (run9's placement) |
-| Pins, macros, layers, chains | plan | all 13 rules of the placed-design check pass | CI of e8b8dd2 |
+| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan; 55.74% on main, in signoff/pending | run6 (run9's placement); CI of 961e16b |
+| Pins, macros, layers, chains | plan | the other 12 rules of the placed-design check pass | CI of 961e16b |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run9, sign-off |
 | Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops | run9, checks/scan_shift |
 | Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run9, checks/reset_xcheck |
@@ -112,7 +107,7 @@ timing and no separate flat-timing script is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early`, and the SRAM read-data capture bench (10 minutes in a clean clone of e8b8dd2, beside a placement and tree run) |
+| `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early`, and the SRAM read-data capture bench (25 minutes in a clean clone of 961e16b, beside a flow run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; the routed database goes to the finishing steps as it is, and `ECO=run` puts the ECO stage between them |
 | `make handoff` | GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF at SS and FF, SDC, clock figures and reports of the routed block in `build/handoff` (doc/integration.rst) |
 | `make handoff-check`, `make handoff-check-test` | Reloads the LEF and Liberty around a top and compares port timing with the routed block, and its failing-input test |
