@@ -491,6 +491,9 @@ Die, with 2.16 um margins                   210.168 x 140.13 um
 Utilization at floorplan                    54.06%
 ==========================================  ==============
 
+The outline does not change with later RTL. The port fixes and the
+three-unit coefficient queue raise utilization at floorplan to 55.74%.
+
 Data flows
 west to east. The four coefficient banks stand in two facing pairs along
 the north edge of the west half, and the source weights, the two
