@@ -33,10 +33,14 @@ Release 1.1 is not made yet. Its design is on main:
 * Global routing repairs hold with a 16 ps margin, since sign-off read
   scan hops up to 13 ps below the estimate on run10.
 
-run12 is that design (commit c20941f) in `make signoff` from an empty
-build folder at fourteen threads. It had reached global routing when
-this README was written, with +0.4 ps of setup after the routing
-stage's setup repair; its results are not in yet.
+run12 (runs/run12.rst) is that design, commit c20941f, in `make
+signoff` from an empty build folder at fourteen threads. Global routing
+had no overflow and repaired hold with 3,473 buffers, which left setup
+at -14.04 ps on the global routes (the worst path runs from the
+qpmap_unit pins through the new picture-end compare to a clock-gate
+enable). Detailed routing was in its fourth pass, down to 35
+violations, when this README was written, so run12 has no sign-off
+verdict yet and release 1.1 is not made.
 
 The outline stays as fixed at RTL freeze (commit f01cda7). The changes
 since then (the lanes' reset register, the SRAM gates and the port
