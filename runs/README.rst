@@ -256,3 +256,23 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router, DRC, LVS)
      - not read (routed cell area 10,487 um2)
      - run10.rst
+   * - run12 trial
+     - 90ae29f's RTL with a 16 ps hold margin, from an empty build folder at 8 threads (not committed as such)
+     - Stopped in global routing's hold repair
+     - +10.08 after the setup repair at global route
+     - 0 after the setup repair
+     - 2,832 buffers without converging, one scan hop held at -35 ps against the margin
+     - not read
+     - not run
+     - not read
+     - run12.rst
+   * - run12
+     - c20941f, from an empty build folder at 14 threads; port fixes, three-unit coefficient queue, 16 ps hold margin
+     - Detailed routing (35 violations in the fourth pass when recorded); sign-off not yet judged
+     - -14.04 at global route
+     - -21.53 at global route
+     - repaired at global route (3,473 buffers)
+     - 0
+     - not read
+     - not read
+     - run12.rst
