@@ -55,3 +55,16 @@ buffers, with one scan hop (u_qp_path/u_predictor/decoder_qps[50][1]
 SI) held at -35 ps for a thousand iterations. Its launch and capture
 gates of the predictor's decoder QP map sat 150 ps apart in the tree
 (363.8 and 515.7 ps at SS), behind different balancing chains.
+
+3. Detailed routing
+===================
+
+Detailed routing ended with 0 violations after its stubborn-tile passes
+(19,162 after the first pass, then 2,607, 1,935, 76 and 6), in 97
+minutes at fourteen threads and 31.3 GB, with 429,009 um of wire. The
+flow's final report reads setup at -1.93 ps on the same input path into
+the region sequencer's gate enable and hold at +1.28 ps::
+
+    Startpoint: qpmap_unit[1] (input port clocked by clk)
+    Endpoint: u_qp_path/u_writer/u_regions/_549_
+                                     -1.93   slack (VIOLATED)
