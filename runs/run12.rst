@@ -68,3 +68,51 @@ the region sequencer's gate enable and hold at +1.28 ps::
     Startpoint: qpmap_unit[1] (input port clocked by clk)
     Endpoint: u_qp_path/u_writer/u_regions/_549_
                                      -1.93   slack (VIOLATED)
+
+4. Sign-off
+===========
+
+`signoff run --only equiv,rtl,slack,clocks,electrical,routing,drc,lvs,ir,antenna`
+on the final database, beside the full `make signoff`, gave::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/SS: -0.001431 ns (at least 0), qpmap_unit[5] to u_qp_path/u_writer/entry1[23]$_DFFE_PP_/D; 1 of 20663 endpoints miss
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 2113 of 9879 registers' next states differ from the RTL
+            fail macros: 6 of 611 macro inputs differ from the RTL: u_qp_path.u_qpmap1.u_macro/addr_in[2], ...
+    PASS  ir           2 of 2 items passed
+
+The figures against run10 are listed below.
+
+======================  ==============  ==============
+Figure                  run10           run12
+======================  ==============  ==============
+Setup at SS             +19.7 ps        +7.0 ps
+Hold at SS              -2.79 ps        -1.43 ps
+Hold at FF              -0.89 ps        +4.12 ps
+Clock slew at TT        60.086 ps       54.472 ps
+Port skew of clk        39.2 ps         37.98 ps
+IR drop                 not recorded    0.74%
+Idle power, routed      14.26%          13.95%
+Hold buffers            1,426           3,473
+======================  ==============  ==============
+
+equiv passes, so clocking the QP maps from clk in the RTL (90ae29f)
+cured run10's gate move. The hold miss is one input path of the QP-map
+pin at SS, where global routing had left its 16 ps margin. The rtl
+check's points (2,055 unmatched, 519 undecided, 64 differing, the
+output stage's coded flags among them) were not traced. The idle power
+is checks/idle_power on the final database with its extracted SPEF
+(2.359 mW idle, clock 2.113 mW of it).
+
+Not done: the full `make signoff` of run12 was still in its hand-off
+and check steps when this record was written, so the project's other
+checks and the record row of runs/signoff.csv are not from run12. The
+ECO for the hold miss, the trace of the rtl points and doc/integration.rst
+with run12's views remain.

@@ -33,14 +33,23 @@ Release 1.1 is not made yet. Its design is on main:
 * Global routing repairs hold with a 16 ps margin, since sign-off read
   scan hops up to 13 ps below the estimate on run10.
 
-run12 (runs/run12.rst) is that design, commit c20941f, in `make
-signoff` from an empty build folder at fourteen threads. Global routing
-had no overflow and repaired hold with 3,473 buffers, which left setup
-at -14.04 ps on the global routes (the worst path runs from the
-qpmap_unit pins through the new picture-end compare to a clock-gate
-enable). Detailed routing was in its fourth pass, down to 35
-violations, when this README was written, so run12 has no sign-off
-verdict yet and release 1.1 is not made.
+run12 (runs/run12.rst) is that design, commit c20941f, from an empty
+build folder at fourteen threads, routed with 0 violations. On its final
+database `signoff run --only equiv,rtl,slack,clocks,electrical,routing,drc,lvs,ir,antenna`
+gave `SIGNOFF FAIL` on two checks:
+
+* slack: hold -1.43 ps at SS on one input path (qpmap_unit[5] to
+  u_qp_path/u_writer/entry1[23]), in func and shift. Setup is +7.0 ps
+  at SS.
+* rtl: 2,113 registers' next states not proved equal to the RTL and six
+  QP-map address inputs, not traced yet (run10 listed 1,239).
+
+equiv, clocks (clock slew 54.5 ps, port skew 37.98 ps), electrical,
+routing, DRC, LVS and IR drop (0.74%) pass, so run10's failures on
+equiv, clock slew and the scan inputs are gone. Idle power on run12,
+routed and extracted, is 13.95% of the workload's, within the 15%
+limit. The full `make signoff` of run12 was still running when this
+README was written, so release 1.1 is not made.
 
 The outline stays as fixed at RTL freeze (commit f01cda7). The changes
 since then (the lanes' reset register, the SRAM gates and the port
@@ -57,14 +66,13 @@ macros outlined and named, standard cells shaded by unit and density,
 signal wires as a light haze, no power straps.
 
 Still open: release 1.1, which needs a routed database that passes
-sign-off (run10 failed equiv, rtl, slack and clocks, each addressed on
-main since); the port-skew room of clk (5.4 ps on run10, where the
-closure asks for 10 ps); one mutant survivor (seed 2 number 23, a gate
+sign-off (run12 fails rtl and one hold path); the port-skew room of
+clk (6.7 ps on run12, where the closure asks for 10 ps); one mutant survivor (seed 2 number 23, a gate
 clock inverted) argued, not proved; the ECO's routing, which has not
 finished on any database (off by default); doc/integration.rst and the
 hand-off views, still run9's; and the items in signoff/pending. The
-figures of this README come from run9 unless marked run10, and from
-the CI of commit 961e16b (25 minutes in a clean clone, beside a flow
+figures of this README come from run9 unless marked run10 or run12,
+and from the CI of commit 961e16b (25 minutes in a clean clone, beside a flow
 run).
 
 ## Targets and measured results
@@ -79,23 +87,23 @@ e8b8dd2.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +17.0 ps at SS (u_config/u_request to u_config/u_answer) | run9, sign-off |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF. run10: -2.79 ps at SS on a scan input, SRAM inputs +15.2 ps or more at FF | run9 and run10, sign-off |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +17.0 ps at SS (u_config/u_request to u_config/u_answer); run12 +7.0 ps at SS | run9 and run12, sign-off |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF. run12: -1.43 ps at SS on one input path (qpmap_unit[5]), +0.52 ps at TT, +4.12 ps at FF | run9 and run12, sign-off |
 | Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4; 3802 on main | run9, sign-off bench; CI of 961e16b |
 | Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run9, sign-off bench |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.2% lines, 98.8% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run9, sign-off |
 | Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist | run9, sign-off |
 | Routing, DRC, LVS | pass | pass: 0 router violations, 0 opens and shorts, GDS traced to the cells' pins | run9, sign-off |
 | Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (worst slew 302.5 ps at FF against 320 ps, worst load 13.7 of 23.0 fF) | run9, sign-off |
-| Clock slew | <= 60 ps at TT | 54.1 ps, no pin over | run9, sign-off |
-| Clock port skew | within 5% of the period (44.65 ps) | 39.3 ps at SS, 27.0 ps at TT, 19.8 ps at FF | run9, sign-off |
+| Clock slew | <= 60 ps at TT | 54.1 ps, no pin over; run12 54.5 ps | run9 and run12, sign-off |
+| Clock port skew | within 5% of the period (44.65 ps) | 39.3 ps at SS, 27.0 ps at TT, 19.8 ps at FF; run12 37.98 ps at SS | run9 and run12, sign-off |
 | Clock insertion delay | 350 ps at SS (specification) | 345.4 ps register mean at SS, 201.1 ps at FF | run9, hand-off clock figures |
 | Stage balance of the lanes | spread < 178.6 ps at SS | 82.2 ps (stages 777.0 to 859.2 ps) | run9, checks/stage_balance.tcl |
 | Fanout of flops feeding the lanes | <= 24 after cloning | 24 (28 lane-feeding flops with the reset register, none over) | run9, checks/lane_fanout.tcl |
 | SLVT share | <= 25% of cells | 1.71% (1,346 of 78,776 cells) | run9, checks/cell_mix.tcl |
 | Flops behind clock gates | >= 90% | 99.21% (9,062 of 9,134) | run9, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run10: 14.26% routed (2.364 of 16.577 mW), 13.17% after the tree, on a database that fails sign-off | run9 and run10, checks/idle_power |
-| Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS) | run9, sign-off |
+| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run12: 13.95% routed and extracted, on a database that fails sign-off | run9 and run12, checks/idle_power |
+| Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS); run12 0.74% | run9 and run12, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan; 55.74% on main, in signoff/pending | run6 (run9's placement); CI of 961e16b |
 | Pins, macros, layers, chains | plan | the other 12 rules of the placed-design check pass | CI of 961e16b |
 | Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4 | run9, sign-off |
