@@ -268,11 +268,11 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - run12.rst
    * - run12
      - c20941f, from an empty build folder at 14 threads; port fixes, three-unit coefficient queue, 16 ps hold margin
-     - Detailed routing (35 violations in the fourth pass when recorded); sign-off not yet judged
-     - -14.04 at global route
+     - GDS without the ECO; ``signoff run --only`` on the layout checks: SIGNOFF FAIL (rtl, slack); idle power 13.95% routed
+     - -14.04 at global route; +7.0 at sign-off
      - -21.53 at global route
-     - repaired at global route (3,473 buffers)
+     - repaired at global route (3,473 buffers); -1.43 at sign-off (SS, 1 input path)
      - 0
-     - not read
+     - 0 (router, DRC, LVS)
      - not read
      - run12.rst
