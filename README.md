@@ -61,7 +61,7 @@ the same database only at the same count.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture is drawn from run10's final database (`make routed-image`):
+The picture is drawn from run12's final database (`make routed-image`):
 macros outlined and named, standard cells shaded by unit and density,
 signal wires as a light haze, no power straps.
 
