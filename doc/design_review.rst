@@ -637,13 +637,13 @@ driver at each SRAM clock pin.
        20 ps enable rule are judged at SS on placement estimates.
      - Review of the specification.
 
-10. Findings at the ports of release 1.0
-========================================
+10. Findings at the ports
+=========================
 
-The port behaviour of release 1.0 was checked against the specification,
+The port behaviour of commit eb5c6fd was checked against the specification,
 the interface and the standards that they name. Three faults of the RTL
 came out, each shown on a concrete input, and each is mended in the RTL
-with a bench test that fails on release 1.0.
+with a bench test that fails on that commit.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,8 @@ Release 1.1 is not made yet. Its design is on main:
   enable opens, the tree builder's balancing chains run in BUFx2 RVT
   cells, and global routing's hold repair takes more margin at the SRAM
   clock pins (run10, runs/run10.rst: 14.26% routed).
-* Three port faults of release 1.0, mended with bench tests that fail on
-  it (doc/design_review.rst, section 10). qpmap_ready and coef_ready now
+* Three port faults found at commit eb5c6fd, mended with bench tests
+  that fail on it (doc/design_review.rst, section 10). qpmap_ready and coef_ready now
   fall after the picture's last map word and last region, so a source
   that runs ahead no longer hangs the block. A VVC target predicts the
   first group of each CTB row from the CU above (H.266 clause 8.7.1),
