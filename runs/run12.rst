@@ -111,8 +111,18 @@ output stage's coded flags among them) were not traced. The idle power
 is checks/idle_power on the final database with its extracted SPEF
 (2.359 mW idle, clock 2.113 mW of it).
 
-Not done: the full `make signoff` of run12 was still in its hand-off
-and check steps when this record was written, so the project's other
-checks and the record row of runs/signoff.csv are not from run12. The
+The full `make signoff SIGNOFF_ARGS=--record` of run12 gave the same two
+failures, ``SIGNOFF FAIL rivoli_qrm (not signed off): 26 passed; failed:
+rtl, slack``, and renewed runs/signoff.csv. The project's timing checks
+on the routed database pass::
+
+    PASS stage_balance spread 76.1 ps against 178.6 ps, stage 2 at 826.2 ps, stage 1 at 750.1 ps
+    PASS lane_fanout 27 flops feed the lanes, worst 24 loads (u_coef_path/u_requant/qs[0]$_DFF_P_), 0 over 24
+    PASS slvt_share 1.59% SLVT, 1363 of 85537 standard cells, at most 25%
+    PASS clock_gated_flops 99.17% of flops behind a clock gate, 9839 of 9921, at least 90%
+    PASS utilization 60.38% of the core with macros, 50.41% of the core outside macros, at most 70%
+
+Not done: the hand-off reload check and the scan and reset simulations
+of run12 had not finished when this record was written. The
 ECO for the hold miss, the trace of the rtl points and doc/integration.rst
 with run12's views remain.

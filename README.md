@@ -48,8 +48,12 @@ equiv, clocks (clock slew 54.5 ps, port skew 37.98 ps), electrical,
 routing, DRC, LVS and IR drop (0.74%) pass, so run10's failures on
 equiv, clock slew and the scan inputs are gone. Idle power on run12,
 routed and extracted, is 13.95% of the workload's, within the 15%
-limit. The full `make signoff` of run12 was still running when this
-README was written, so release 1.1 is not made.
+limit. The full `make signoff SIGNOFF_ARGS=--record` of run12 gave
+`SIGNOFF FAIL rivoli_qrm: 26 passed; failed: rtl, slack` (runs/signoff.csv
+is its record), and the project's timing checks on the routed database
+pass (stage balance 76.1 ps, lane fanout 24, SLVT 1.59%, gated flops
+99.17%). Its hand-off reload and simulation checks had not finished when
+this README was written. Release 1.1 is not made.
 
 The outline stays as fixed at RTL freeze (commit f01cda7). The changes
 since then (the lanes' reset register, the SRAM gates and the port
