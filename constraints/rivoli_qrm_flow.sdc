@@ -29,3 +29,20 @@ set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode}]
 # sign-off modes, and in the flow their mean-arrival budget would otherwise
 # draw hold buffers onto the test enables of the deepest clock gates.
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+# ------------------------------------------------------------
+# Hold margin of the input ports
+# ------------------------------------------------------------
+
+# An input path's hold slack is the capture register's clock arrival less
+# the mean arrival from which the port budget counts, so an error in the
+# estimated clock latency before routing does not cancel on it as it does
+# between two registers. run12's global routing repaired qpmap_unit[5] to
+# u_qp_path/u_writer/entry1[23] to its 16 ps hold margin, and the routed
+# database missed hold there by 1.43 ps at SS. The flow therefore lets the
+# data ports' minimum budget start 10 ps earlier than sign-off's. Sign-off's
+# modes keep the budget of 0 from rivoli_qrm_common.sdc; setup is unchanged.
+set_input_delay {*}$core_clock -min -10 $stream_inputs
+set_input_delay {*}$axi_clock  -min -10 $axi_inputs
+set_input_delay {*}$core_clock -min -10 [get_ports {scan_in[0:14]}]
+set_input_delay {*}$axi_clock  -min -10 [get_ports {scan_in[15]}]

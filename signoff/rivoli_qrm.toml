@@ -70,6 +70,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after floorplan and global placement"
 
+# The placement step (flow/scripts/clone_lane_drivers.tcl) clones every flop
+# that feeds the lanes with more than 24 loads, as the architecture asks, and
+# places each clone at its share of the loads. The rtl check pairs no clone
+# with these RTL registers, so what they feed in the lanes is compared by the
+# check's random runs and not proved. The list is the run's: the clone step's
+# log (3_5_place_dp.log) names the flops it cloned.
+[[retimed]]
+registers = ["u_coef_path.u_requant.src_hevc", "u_coef_path.u_requant.qt[0]",
+             "u_coef_path.u_requant.qs[0]", "u_coef_path.u_requant.lane_rst"]
+reason    = "cloned after placement by the location of their loads in the lanes, so that no flop feeding the lanes drives more than 24 loads"
+
 # --------------------------------------------------------------
 # Structure
 # --------------------------------------------------------------
