@@ -683,3 +683,61 @@ with a bench test that fails on that commit.
        every N from 4 to 6.
      - ``rate`` in tests/lanes/run.sh fails below 0.9 levels per lane per
        cycle. It reads 0.990 to 1.000 at N = 4 to 6.
+
+11. Findings on run12's sign-off
+================================
+
+run12 (commit c20941f) failed sign-off's rtl check and one hold path. The
+check's points were traced by running it on run12's synthesized and placed
+databases, and on copies of the placed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - Synthesis joined register words of small arrays into wide ones
+       (the TB map's size arrays, the writer's collected words), merged
+       registers with equal next states (four bits of the predictor's
+       mask_held, three QP-map read address bits) and merged the
+       predictor's read pointer into its record array's read port. The
+       rtl check found no partner for those registers and could not
+       prove what they feed: 708 registers and six QP-map address
+       inputs on the synthesized netlist.
+     - High (sign-off)
+     - Synthesis runs the steps of Yosys's synth command with -keepdc,
+       memory -nowiden -nordff and no FSM extraction, so that every RTL
+       register stays one flop under its name (flow/scripts/synth.tcl).
+     - Sign-off rtl on the synthesized netlist of commit 65c9747:
+       PASS, 23 of 30,498 points on random cycles. The layout of that
+       commit is run13.
+   * - R11-2
+     - The placement step's clones of the four flops that feed the lanes
+       with more than 24 loads (src_hevc, qt[0], qs[0], lane_rst) have no
+       partner in the RTL, and the check could not prove the lane
+       registers that they feed: 1,405 more registers on run12's placed
+       database.
+     - High (sign-off)
+     - The four RTL registers are listed under [[retimed]] in
+       signoff/rivoli_qrm.toml, so that what they feed is compared by the
+       check's random runs. With that list, run12's placed database
+       failed only on the points of R11-1. The lane registers that the
+       clones feed are compared by random runs and not proved.
+     - run13's sign-off. The list must name the flops that the run's
+       clone step reports.
+   * - R11-3
+     - Hold of the input path qpmap_unit[5] to u_qp_path/u_writer/entry1[23]
+       missed by 1.43 ps at SS after routing, where global routing had
+       repaired it to its 16 ps margin. An input path's hold slack follows
+       the capture register's clock latency against the mean, whose
+       estimate before routing does not cancel as it does between two
+       registers.
+     - Medium
+     - The flow's SDC starts the minimum budget of the data inputs 10 ps
+       earlier than sign-off's; sign-off's modes keep 0.
+     - run13's sign-off.
