@@ -110,11 +110,6 @@ what   = "unread_input"
 names  = ["scan_mode"]
 reason = "shift needs only scan_en, and no reset or clock is bypassed in test, so scan_mode is an input for the tester alone"
 
-[[allow]]
-what   = "constant_output"
-names  = ["dqp_qp[6]"]
-reason = "a group's QP'Y is a mean of map QPs from 0 to 63, so the top bit of the 7-bit field is always 0"
-
 # --------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------
