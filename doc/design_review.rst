@@ -684,12 +684,14 @@ with a bench test that fails on that commit.
      - ``rate`` in tests/lanes/run.sh fails below 0.9 levels per lane per
        cycle. It reads 0.990 to 1.000 at N = 4 to 6.
 
-11. Findings on run12's sign-off
-================================
+11. Findings on run12's and run13's sign-off
+============================================
 
 run12 (commit c20941f) failed sign-off's rtl check and one hold path. The
 check's points were traced by running it on run12's synthesized and placed
-databases, and on copies of the placed one.
+databases, and on copies of the placed one. run13 (commit 65c9747)
+carries the fixes of R11-1 to R11-3 and passes those checks, and fails
+the clocks check on two figures of the tree (R11-4, R11-5).
 
 .. list-table::
    :header-rows: 1
@@ -714,8 +716,8 @@ databases, and on copies of the placed one.
        memory -nowiden -nordff and no FSM extraction, so that every RTL
        register stays one flop under its name (flow/scripts/synth.tcl).
      - Sign-off rtl on the synthesized netlist of commit 65c9747:
-       PASS, 23 of 30,498 points on random cycles. The layout of that
-       commit is run13.
+       PASS, 23 of 30,498 points on random cycles; on run13's routed
+       database, the layout of that commit: PASS.
    * - R11-2
      - The placement step's clones of the four flops that feed the lanes
        with more than 24 loads (src_hevc, qt[0], qs[0], lane_rst) have no
@@ -728,8 +730,10 @@ databases, and on copies of the placed one.
        check's random runs. With that list, run12's placed database
        failed only on the points of R11-1. The lane registers that the
        clones feed are compared by random runs and not proved.
-     - run13's sign-off. The list must name the flops that the run's
-       clone step reports.
+     - run13's sign-off: rtl PASS, 9,853 of 9,940 registers proved and
+       0 differences in 64 random runs of 20,000 cycles. The list must
+       name the flops that the run's clone step reports; run13's step
+       cloned the same four.
    * - R11-3
      - Hold of the input path qpmap_unit[5] to u_qp_path/u_writer/entry1[23]
        missed by 1.43 ps at SS after routing, where global routing had
@@ -740,4 +744,22 @@ databases, and on copies of the placed one.
      - Medium
      - The flow's SDC starts the minimum budget of the data inputs 10 ps
        earlier than sign-off's; sign-off's modes keep 0.
-     - run13's sign-off.
+     - run13's sign-off: slack PASS, hold +9.54 ps at SS and +5.52 ps
+       at FF.
+   * - R11-4
+     - run13 (commit 65c9747) misses the port skew of clk at SS: 52.1 ps
+       against 44.65 ps, 8 of 293 port registers late, led by the
+       coefficient path's region sequencer, whose branch runs through
+       four of the tree builder's balancing buffers. The tree stage's
+       port-register step delays only early gates.
+     - High (sign-off)
+     - Open: shorten the late branch, or let the port-register step
+       move the late gates as well as the early ones.
+     - Sign-off clocks check; open in signoff/pending.
+   * - R11-5
+     - run13 misses the clock slew limit at TT: 61.7 ps against 60 ps
+       on the 16 far sinks of one leaf buffer of the coefficient
+       writer's rows clock (21 sinks, 20 ps of wire to the farthest).
+     - Medium (sign-off)
+     - Open: split the leaf's sinks, in the tree stage or by an ECO.
+     - Sign-off clocks check; open in signoff/pending.

@@ -276,3 +276,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router, DRC, LVS)
      - not read
      - run12.rst
+   * - run13
+     - 65c9747 (run12's RTL), from an empty build folder at 14 threads; synthesis that keeps every register, 10 ps more input hold budget in the flow
+     - GDS and full ``make signoff``: SIGNOFF FAIL (structure, fixed in the configuration of 162110e; clocks: port skew at SS, clock slew at TT)
+     - +6.63 at global route; +6.25 at sign-off
+     - 0 at global route
+     - repaired at global route (2,906 buffers); +5.52 at sign-off (FF)
+     - 0
+     - 0 (router, DRC, LVS)
+     - not read (routed cell area 11,257 um2)
+     - run13.rst
