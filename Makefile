@@ -61,7 +61,7 @@ $(eval $(call stamp,detail_place,$(STAGES)/place.mk $(SCRIPTS)/place_post.tcl $(
                                  $(SCRIPTS)/netlist.tcl))
 $(eval $(call stamp,cts,$(STAGES)/cts.mk $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl))
 $(eval $(call stamp,route,$(STAGES)/route.mk $(SCRIPTS)/grt_pre.tcl $(SCRIPTS)/grt_layers.tcl $(SCRIPTS)/final_pre.tcl))
-$(eval $(call stamp,eco,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_layers.tcl $(SCRIPTS)/clock_slew.tcl \
+$(eval $(call stamp,eco,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_layers.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/port_skew.tcl \
                         $(SCRIPTS)/hold_chains.tcl))
 
 # ------------------------------------------------------------
@@ -104,20 +104,23 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # The ECO repairs what the extracted routing still misses and routes the
-# touched nets again. The finishing steps then read its database.
+# block again from its global routes. The finishing steps then read its
+# database.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	rm -f $@
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
-# The routed database goes to the finishing steps as it is, since run9's
-# passes sign-off's slack, clocks and electrical checks without the ECO.
-# ECO=run puts the ECO between them, for a database with last misses. On
-# run9 the ECO's repairs would still have added 5 slew buffers (its margin
-# of 20% against sign-off's limits), and each change opens the router on
-# the whole block.
-ECO ?= skip
+# The ECO stage sits between routing and the finishing steps. It splits
+# the clock leaf nets whose far pins break the clock slew limit, moves the
+# registers on port paths that sit outside the port skew room, repairs
+# slew and hold, and routes the block again (on run13's database: 3
+# copies of leaf buffers, 14 registers moved, 3 clock delay buffers, 5
+# slew and 22 hold buffers). With nothing to repair, the routed database
+# goes on unchanged. ECO=skip passes the routed database on without the
+# stage.
+ECO ?= run
 ROUTED = $(if $(filter skip,$(ECO)),$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco.odb)
 
 $(RESULTS)/5_route.odb: $(ROUTED)

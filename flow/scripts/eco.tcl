@@ -76,6 +76,7 @@ est::set_parasitics_src placement
 
 set ::eco_dirty_nets {}
 source $::env(QRM_SCRIPTS)/clock_slew.tcl
+source $::env(QRM_SCRIPTS)/port_skew.tcl
 # Sign-off found 19 input pins over the 320 ps slew limit at FF on the
 # routed database of run4.
 repair_design_helper
@@ -117,8 +118,8 @@ puts "ECO: [llength $locked] cells locked, $moved of them moved, $added cells ad
 
 # Every net of a new, moved or resized cell loses its wires, and so do the
 # old and new nets of a pin that changed net, such as one that the setup
-# repair swapped. The router joins them again, and the other nets keep
-# their routing.
+# repair swapped. The global router routes them again incrementally, and
+# the count tells whether the repairs changed anything.
 set touched 0
 proc ::clear_wire {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -162,6 +163,21 @@ if {$added == 0 && $touched == 0} {
   return
 }
 global_route -end_incremental
+
+# Every signal wire is then destroyed, and the router lays the whole block
+# again from the guides. Routing only the cleared nets stopped on DRT-1231
+# (a pin without an access point) once on run12's database and twice on
+# run13's, there in the second iteration, each time on other pins of nets
+# that the repairs had changed. Each retry began again with a full first
+# pass of 20 to 30 minutes.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: wires of all $destroyed routed nets destroyed, routing from the guides"
 
 # ------------------------------------------------------------
 # Routing, fill and supplies
