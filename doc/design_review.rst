@@ -691,7 +691,9 @@ run12 (commit c20941f) failed sign-off's rtl check and one hold path. The
 check's points were traced by running it on run12's synthesized and placed
 databases, and on copies of the placed one. run13 (commit 65c9747)
 carries the fixes of R11-1 to R11-3 and passes those checks, and fails
-the clocks check on two figures of the tree (R11-4, R11-5).
+the clocks check on two figures of the tree (R11-4, R11-5). run14 is
+run13's routed database through the ECO stage of commit 3416889, which
+mends both (R11-6 is the ECO's routing).
 
 .. list-table::
    :header-rows: 1
@@ -753,13 +755,37 @@ the clocks check on two figures of the tree (R11-4, R11-5).
        four of the tree builder's balancing buffers. The tree stage's
        port-register step delays only early gates.
      - High (sign-off)
-     - Open: shorten the late branch, or let the port-register step
-       move the late gates as well as the early ones.
-     - Sign-off clocks check; open in signoff/pending.
+     - The ECO stage's port-skew step (flow/scripts/port_skew.tcl) takes
+       each register on a port path of clk that sits more than 34 ps
+       from the mean arrival at the slow corner: a late one moves from
+       its leaf buffer to that buffer's input net, behind the same gate,
+       and early ones get a BUFx2 of their own. On run13's database it
+       moved 14 registers (the region sequencer's two and twelve of the
+       configuration tables') and put 4 early ones (divider and request)
+       behind 3 buffers.
+     - run14's release sign-off: clocks PASS, port skew of clk 34.4 ps at SS,
+       25.5 ps at TT, 21.8 ps at FF.
    * - R11-5
      - run13 misses the clock slew limit at TT: 61.7 ps against 60 ps
        on the 16 far sinks of one leaf buffer of the coefficient
        writer's rows clock (21 sinks, 20 ps of wire to the farthest).
      - Medium (sign-off)
-     - Open: split the leaf's sinks, in the tree stage or by an ECO.
-     - Sign-off clocks check; open in signoff/pending.
+     - The ECO stage's clock slew step (flow/scripts/clock_slew.tcl)
+       puts a copy of the leaf buffer at the centre of the pins over 58
+       ps at SS and moves them onto it: on run13's database 40 pins of
+       three leaf nets, two of the coefficient writer's rows clock and
+       one of the QP-map writer's.
+     - run14's release sign-off: clocks PASS, clock slew 52.9 ps at TT.
+   * - R11-6
+     - The ECO stage's detailed routing, which routed only the nets that
+       the repairs had cleared, stopped on DRT-1231 (a pin without an
+       access point): once on run12's database and twice on run13's,
+       there in its 2nd optimization iteration, each time on other pins
+       of nets that the repairs had changed. Each retry began again with
+       a full first pass of 20 to 30 minutes.
+     - High (flow)
+     - The ECO destroys every signal wire after its incremental global
+       routing and routes the whole block from the guides.
+     - run14: 0 violations after 8 iterations in 65 minutes at fourteen
+       threads (33.0 GB), antenna check clean, setup +6.81 ps and hold
+       +3.49 ps by the flow's extraction.

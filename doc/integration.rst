@@ -17,13 +17,13 @@ coefficient parser and the target encoder's entropy stage. Its function,
 ports and registers are given in the specification and in the interface
 document.
 
-The block is signed off: ``make signoff`` on run9's routed database
-(runs/run9.rst), without the ECO stage, gave SIGNOFF PASS. Idle power
-stays a listed miss of the project's own check (section 9). Every figure
-below comes from run9 unless its table names another run, and the views
-of section 2 were built from run9's ``6_final.odb`` by the same
-``make signoff``. Each table names its source, so that a new run only
-replaces the values in the tables.
+The block is signed off as release 1.1: ``signoff run --release`` on
+run14's build (runs/run14.rst), which is run13's routed database through
+the ECO stage, gave SIGNOFF PASS. Every figure below comes from run14
+unless its table names another run, and the views of section 2 were
+built from run14's ``6_final.odb`` by the ``make signoff`` of that
+build. Each table names
+its source, so that a new run only replaces the values in the tables.
 
 2. Views
 ========
@@ -101,13 +101,14 @@ The models have these limits, which chip timing must respect:
   model's (table below).
 - An output has one clock-to-output arc, from its latest path. Hold at
   the chip against a block output must not be taken from the model, since
-  the earliest change can be up to 125 ps sooner at SS (s_axi_awready,
-  run9).
+  the earliest change can be up to 156 ps sooner at SS (s_axi_wready,
+  run14).
   Use the netlist with SPEF for output hold, or the signed-off output
   hold budget of section 5.
 - Setup and hold values are single numbers, so they do not follow the
-  slew of the chip's driver. With a BUFx2 driver the model differs from
-  the flat block by up to 17.6 ps at SS (coef_valid, run9).
+  slew of the chip's driver or the load it puts on an output. With the
+  SDC's BUFx2 drivers and 4 fF loads the model differs from the flat
+  block by up to 23.3 ps at SS (coef_ready output setup, run14).
 - rst_n and s_axi_aresetn are bounded inside by a maximum delay that
   ignores clock latency (section 4), which no setup arc can express.
   Their model arcs are not used.
@@ -127,15 +128,15 @@ the abstract to a top port. Three sessions run for each corner:
   derates and with ideal drive, and writes those constraints for the top.
 - ``model`` times the top under these constraints and compares the worst
   setup and hold slack of every port with the flat block. Every check
-  must exist on both sides and agree within 8 ps. The tolerance covers the
-  lumped output wire of qpmap_ready (section 2.3), which sets the largest
-  gap of run9 (3.5 ps at FF, 3.2 ps at SS, over 579 port checks). The model's pins must equal the routed block's in
-  layer and rectangle.
+  must exist on both sides and agree within 8 ps. The largest gap of
+  run14 is the output setup of coef_ready, 6.46 ps at FF and 4.39 ps at
+  SS over 580 port checks. The model's pins must equal the routed
+  block's in layer and rectangle.
 
 The check fails on a missing file, a crash or an unparsed report line.
 ``make handoff-check-test`` shows it failing on a Liberty with the setup
 arcs of coef_valid 20 ps later, on a LEF with coef_valid moved by one M4
-track, and on a missing Liberty. The functional figures of run9 are listed below
+track, and on a missing Liberty. The functional figures of run14 are listed below
 (worst slack of each kind in ps, over all data ports, resets aside).
 
 =====================  =======  =======  =========  =======  =======  =========
@@ -143,17 +144,17 @@ Check                  SS                           FF
 ---------------------  ---------------------------  ---------------------------
                        Model    Flat     Signed     Model    Flat     Signed
 =====================  =======  =======  =========  =======  =======  =========
-Input setup            91.3     91.3     21.5       236.9    236.9    190.8
-Input hold             61.3     61.3     30.4       31.0     31.0     5.1
-Output setup           165.0    164.2    154.3      266.5    265.7    262.1
-Output hold            95.9     74.1     78.8       44.1     34.7     36.6
-Largest port gap       3.2                          3.5
+Input setup            87.1     87.1     5.7        253.5    253.5    210.0
+Input hold             53.6     53.6     39.5       32.3     32.3     20.5
+Output setup           182.8    182.1    169.8      293.5    290.6    287.0
+Output hold            84.9     64.9     70.5       37.2     27.5     30.1
+Largest port gap       4.4                          6.5
 =====================  =======  =======  =========  =======  =======  =========
 
 The signed column is the sign-off figure. The flat and model columns
 count the budgets from each clock's mean arrival without derates, so at
-SS the model's worst input setup is 70 ps above sign-off's and its worst
-input hold 31 ps above. In shift the largest gap is 0.57 ps, and the
+SS the model's worst input setup is 81 ps above sign-off's and its worst
+input hold 14 ps above. In shift the largest gap is 0.69 ps, and the
 signed sessions reproduce every port path of the sign-off reports within
 0.05 ps in both modes.
 
@@ -179,22 +180,21 @@ at its pin is part of the timing. The window below is the range of that
 phase within which every crossing path keeps its sign-off margins (27 ps
 setup and 8 ps hold uncertainty included). It is read from the crossing
 paths of the routed block with the flow constraints
-(``rivoli_qrm_clocks_*.txt``, run9).
+(``rivoli_qrm_clocks_*.txt``, run14).
 
 =======  ===============================================
 Corner   s_axi_aclk pin edge against the clk pin edge
 =======  ===============================================
-SS       77.9 ps early to 20.6 ps late
-FF       29.6 ps early to 8.4 ps late
-Both     29.6 ps early to 8.4 ps late
+SS       84.3 ps early to 36.2 ps late
+FF       43.3 ps early to 14.2 ps late
+Both     43.3 ps early to 14.2 ps late
 =======  ===============================================
 
-On run9 the window holds aligned edges at every corner. The chip tree
-must bring the rising edge of s_axi_aclk to the block's pin between 29.6
-ps before and 8.4 ps after the clk edge at its pin, with chip jitter
+On run14 the window holds aligned edges at every corner. The chip tree
+must bring the rising edge of s_axi_aclk to the block's pin between 43.3
+ps before and 14.2 ps after the clk edge at its pin, with chip jitter
 counted in the block's uncertainty. The late side is the hold of the
-clk to s_axi_aclk crossing (the AXI4-Lite read data) at FF. On run6 the
-window was 23.1 to 2.4 ps early and did not hold aligned edges.
+clk to s_axi_aclk crossing (the AXI4-Lite read data) at FF.
 
 3.2 Insertion delays
 --------------------
@@ -203,17 +203,17 @@ The chip tree must deliver the clock to the registers that talk to the
 block at the block's mean register arrival, because the port budgets of
 section 5 count from it. The delays from the edge at each clock pin to
 the block's register clock pins are listed below, read from the routed
-database of run9 with the flow constraints (5% derates, the BUFx2 driver
+database of run14 with the flow constraints (5% derates, the BUFx2 driver
 of the SDC at the pin). Early and late are the extremes over all
 registers, and the mean is the mean arrival that the budgets use.
 
 ===========  ======  ========  ========  ========
 Clock        Corner  Early     Mean      Late
 ===========  ======  ========  ========  ========
-clk          SS      269.2 ps  345.4 ps  421.9 ps
-s_axi_aclk   SS      342.6 ps  379.9 ps  414.1 ps
-clk          FF      141.1 ps  201.1 ps  243.0 ps
-s_axi_aclk   FF      196.2 ps  216.9 ps  235.0 ps
+clk          SS      262.5 ps  341.2 ps  428.7 ps
+s_axi_aclk   SS      334.6 ps  370.5 ps  406.2 ps
+clk          FF      150.3 ps  196.3 ps  250.6 ps
+s_axi_aclk   FF      191.6 ps  211.3 ps  229.1 ps
 ===========  ======  ========  ========  ========
 
 The Liberty models carry the same tree as min and max clock tree path
@@ -254,7 +254,7 @@ beyond its own distribution.
 --------
 
 Pins are 0.024 um wide and 0.084 um deep at the edge. Their sides and
-layers are listed below (LEF of run9, read back by a parse of the file).
+layers are listed below (LEF of run14, read back by a parse of the file).
 
 ===============================================  ======  =====  =====
 Group                                            Side    Layer  Pins
@@ -296,9 +296,9 @@ level_ready and dqp_ready, which pop the two-entry output buffer in the
 cycle they arrive (interface, section 1). Those two inputs cross the
 block from the west edge to the output stage at the east edge and are
 the longest input paths. The AXI4-Lite ports are registered in the
-s_axi_aclk domain. qpmap_ready leaves its register over a long wire to
-the east edge and reaches the pin with a slew of about 220 ps at SS into
-4 fF, which the receiving cell must accept.
+s_axi_aclk domain. coef_ready reaches its pin with a slew of 204 ps at
+SS into 4 fF (run14), which the receiving cell must accept; qpmap_ready,
+level_valid and dqp_valid reach theirs with 71 ps or less.
 
 Note that ``rivoli_qrm_common.sdc`` sources ``/opt/signoff/sdc.tcl`` of
 the installed sign-off command for ``at_mean_arrival``. Chip constraints
@@ -316,43 +316,47 @@ The limit is 3% static drop per rail between the chip's supply and every
 cell. Since the drops of the chip grid and of the block add, the limit is
 shared out as follows.
 
-===========================================  =========  =====================
-Part                                         Share      run9 sign-off (static)
-===========================================  =========  =====================
-Block, from its M9 pins to every cell        1.5%       VDD 1.15% (8.08 mV),
-                                                        VSS 1.06% (7.39 mV)
+===========================================  =========  =======================
+Part                                         Share      run14 sign-off (static)
+===========================================  =========  =======================
+Block, from its M9 pins to every cell        1.5%       VDD 0.75% (5.22 mV),
+                                                        VSS 0.65% (4.53 mV)
 Chip grid, from the supply to the M9 pins    1.5%       not measured here
-===========================================  =========  =====================
+===========================================  =========  =======================
 
 The block's figures are sign-off's static analysis at 0.7 V with ideal
-supplies on the M9 pins and the workload's power. The worst point of both
-rails is at the QP-map SRAM u_qp_path/u_qpmap1. They rest on the SRAM
-power estimates of section 7, so they are estimates too. Sign-off itself
+supplies on the M9 pins and the workload's power. The worst point of VSS
+is at the QP-map SRAM u_qp_path/u_qpmap1, and that of VDD at a delay
+buffer of the coefficient bank 2 gate, at the top edge. They rest on the
+SRAM power estimates of section 7, so they are estimates too. Sign-off itself
 still holds the block to the whole 3%.
 
 7. Power
 ========
 
-Power is at TT on the bench's sustained workload (7.24 us, 3,790
+Power is at TT on the bench's sustained workload (7.21 us, 3,802
 coefficients per 1000 cycles) and on its idle run (configuration
 written, both clocks running, no traffic), from the routed netlist of
-run9 with its SPEF. It is listed below.
+run14 with its SPEF. It is listed below.
 
 ======================================  ==========  ==========================
 Part                                    Power       Source
 ======================================  ==========  ==========================
 Standard cells, workload                17.1 mW     idle power check
-  of which clock tree                   6.5 mW
-SRAMs, workload (estimate)              62.8 mW     sign-off total less cells
+  of which clock tree                   6.3 mW
+SRAMs, workload (estimate)              45.4 mW     sign-off total less cells
+SRAMs, workload (estimate)              11.2 mW     idle power check
 SRAMs at the specification's figures    34 mW       7 x 4 mW + 2 x 3 mW
-Block, workload                         79.9 mW     sign-off power check
-Standard cells, idle                    2.8 mW      idle power check, 16.32%
-SRAMs, idle (estimate)                  22.2 mW     idle power check
+Block, workload                         62.6 mW     sign-off power check
+Standard cells, idle                    2.5 mW      idle power check, 14.77%
+SRAMs, idle (estimate)                  1.2 mW      idle power check
 ======================================  ==========  ==========================
 
 The SRAM figures are estimates, because the kit's SRAM views are
-abstracts with typical Liberty only. For the chip budget of eight copies
-the SRAM share should be taken as the larger of the two estimates.
+abstracts with typical Liberty only, and the two checks that read them
+differ by a factor of four on the workload; why was not traced. For the
+chip budget of eight copies the SRAM share should be taken as the
+largest of the three workload figures.
 
 8. Scan
 =======
@@ -362,16 +366,16 @@ stitched by location and clock gate after global placement. In shift
 mode scan_en and scan_mode are 1, and both clocks come from the tester
 at 200 MHz (5 ns) and rise together. Every clock gate takes scan_en as its test enable.
 scan_mode is not read inside the block. The chains are listed below
-(scan shift check of run9).
+(scan shift check of run14).
 
 ==========  ==========  ==============  =========================
 Chains      Clock       Length (flops)  Ports
 ==========  ==========  ==============  =========================
-0 to 14     clk         599 to 607      scan_in[14:0], scan_out[14:0]
+0 to 14     clk         652 to 667      scan_in[14:0], scan_out[14:0]
 15          s_axi_aclk  110             scan_in[15], scan_out[15]
 ==========  ==========  ==============  =========================
 
-A full shift takes 607 cycles. The scan ports keep the budgets of
+A full shift takes 667 cycles. The scan ports keep the budgets of
 section 5.2 in shift. The shift models time every port whose paths stay
 constrained with scan_en and scan_mode at 1, and the hand-off check
 compares them on the scan ports.
@@ -382,25 +386,23 @@ takes that condition as constant and disables the rising arc beside it,
 so no register behind a gate is clocked. The views, the hand-off check
 and sign-off read the sequential libraries without that condition. A
 chip-level session that times shift with the kit's libraries as shipped
-must do the same. The shift models of run6 were written before this was
-found and timed no scan port; those of run9 time them.
+must do the same. The shift models of run14 time the scan ports.
 
 9. Open items
 =============
 
-The items still open on run9 are listed below. The sign-off command
-passes on run9; these are targets of the project's own checks and of the
+The items still open on run14 are listed below. The sign-off command
+passes on run14; these are targets of the project's own checks and of the
 closure.
 
 ======================  ===================================================
-Item                    Figure on run9
+Item                    Figure on run14
 ======================  ===================================================
-Idle power              16.32% of the workload (2.785 of 17.066 mW),
-                        limit 15%. ``make signoff`` exits with an error
-                        on this check alone
-Port-skew room of clk   39.3 ps at SS against 44.65 ps, 5.4 ps of room
-                        where the closure asks for 10 ps
 SRAM timing             paths through the SRAMs rest on their typical
-                        views with a 10% derate; the worst hold, +1.48
-                        ps at FF into u_recip1's write data, is one
+                        views with a 10% derate; the worst SRAM hold is
+                        +15.4 ps at FF into u_coef_path/g_bank[1]
+Outline                 55.76% of the core at floorplan against the 54%
+                        of the outline fixed at RTL freeze (CI of commit
+                        7edfb46); the outline and the LEF stay as in
+                        release 1.0
 ======================  ===================================================

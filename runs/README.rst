@@ -286,3 +286,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router, DRC, LVS)
      - not read (routed cell area 11,257 um2)
      - run13.rst
+   * - run14
+     - 65c9747 (run12's RTL): run13's routed database through the ECO stage of 3416889 (port registers moved, clock leaf nets split, block routed again from its global routes)
+     - GDS and full ``make signoff``: every check passes (clocks reported two stale pending rows, since removed); ``--release``: SIGNOFF PASS, 29 passed (commit a864269, release 1.1)
+     - +6.81 after the ECO (flow's extraction); +5.72 at sign-off
+     - 0
+     - 22 ECO hold buffers; +3.49 at sign-off (FF)
+     - 0
+     - 0 (router, DRC, LVS)
+     - not read (routed cell area 11,261 um2)
+     - run14.rst

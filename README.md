@@ -9,19 +9,23 @@ requantizer lanes.
 
 ## Status
 
-**Release 1.0 is commit 647ce05**, signed off on run9 (runs/run9.rst):
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of that commit gave
-`SIGNOFF PASS rivoli_qrm: 28 passed` with the lock compared, and
-`signoff run signoff/rivoli_qrm.toml --release` gave `SIGNOFF PASS
-rivoli_qrm: 29 passed`. It misses one target of the specification, idle
-power (16.32% against 15%), and stays buildable from its own checkout.
+**Release 1.1 is commit a864269**, signed off on run14 (runs/run14.rst):
+run13's routed database (commit 65c9747, made from an empty build folder
+at fourteen threads) through the ECO stage of commit 3416889, then
+`make signoff SIGNOFF_ARGS=--record` and `signoff run
+signoff/rivoli_qrm.toml --release` on that build. The first gave every
+check's items passing but reported the two pending rows of run13's clock
+misses as matching no failure; commit a864269 removes them, and the
+release run then gave `SIGNOFF PASS rivoli_qrm: 29 passed` with the lock
+compared and the record within its bounds.
 
-Release 1.1 is not made yet. Its design is on main:
+Release 1.1 against release 1.0 (commit 647ce05, run9):
 
 * Idle power. Each SRAM is clocked through a gate that its access
   enable opens, the tree builder's balancing chains run in BUFx2 RVT
   cells, and global routing's hold repair takes more margin at the SRAM
-  clock pins (run10, runs/run10.rst: 14.26% routed).
+  clock pins. run14 reads 14.77% (2.528 of 17.117 mW), routed and
+  extracted, within the 15% limit that release 1.0 missed (16.32%).
 * Three port faults found at commit eb5c6fd, mended with bench tests
   that fail on it (design review, section 10). qpmap_ready and coef_ready now
   fall after the picture's last map word and last region, so a source
@@ -30,48 +34,33 @@ Release 1.1 is not made yet. Its design is on main:
   which changed the expected delta QPs of six cases. A three-unit
   coefficient queue lets five and six lanes run at 0.993 and 0.990
   levels per lane per cycle on long TBs (0.695 and 0.661 before).
-* Global routing repairs hold with a 16 ps margin, since sign-off read
-  scan hops up to 13 ps below the estimate on run10.
+* Global routing repairs hold with a 16 ps margin, and the flow's SDC
+  gives the data inputs a minimum budget 10 ps below sign-off's.
 * Synthesis keeps every RTL register as one flop under its RTL name
-  (commit 65c9747; design review, section 11). On run12, sign-off's rtl
-  check found no partner for registers that synthesis had merged, joined
-  into wide words or merged into a read port, nor for the clones that
-  placement makes of four lane feeders. The check passes on the new
-  synthesized netlist. The four cloned RTL registers are listed under
-  [[retimed]] in signoff/rivoli_qrm.toml, so the lane registers that
-  they feed are compared by the check's random runs and not proved.
-* The flow's SDC gives the data inputs a minimum budget 10 ps below
-  sign-off's, since run12 missed hold by 1.43 ps on one input path that
-  global routing had repaired to its margin.
+  (design review, section 11), so that sign-off's rtl check finds a
+  partner for each. The four lane feeders that placement clones are
+  listed under [[retimed]] in signoff/rivoli_qrm.toml, so the lane
+  registers that they feed are compared by the check's random runs and
+  not proved.
+* The ECO stage runs by default (design review, R11-4 to R11-6). It
+  moves the registers on port paths of clk that sit more than 34 ps
+  from the mean clock arrival a buffer level earlier, or behind a delay
+  buffer of their own, splits the clock leaf nets whose far pins are
+  over 58 ps of slew at SS, repairs slew and hold, and routes the block
+  again from its global routes. On run13's database it moved 14
+  registers, added 3 clock delay buffers, 3 copies of leaf buffers, 5
+  slew and 22 hold buffers, and routed with 0 violations in 65 minutes.
+  run13 had missed the port skew of clk at SS (52.1 ps against 44.65
+  ps) and the clock slew at TT (61.7 ps against 60 ps); run14 reads 34.4
+  ps and 52.9 ps.
 
-run13 (runs/run13.rst) is that design, commit 65c9747, from an empty
-build folder at fourteen threads: `make signoff SIGNOFF_ARGS=--record`
-in a clean clone, 3 hours 10 minutes to the sign-off verdict, routed
-with 0 violations. It gave `SIGNOFF FAIL rivoli_qrm: 26 passed; failed:
-structure, clocks` (runs/signoff.csv is its record):
-
-* structure: the configuration still allowed dqp_qp[6] as a constant
-  output, which synthesis now drives from its register. Commit 162110e
-  removes the allowance; `signoff run --only structure` on the same
-  build then passed.
-* clocks: the port skew of clk at SS is 52.1 ps against 44.65 ps (8 of
-  293 port registers over, led by the coefficient path's region
-  sequencer behind four of the tree builder's balancing buffers), and
-  the clock slew at TT is 61.7 ps against 60 ps on the 16 far sinks of
-  one leaf buffer of the writer's rows clock. Both stand in
-  signoff/pending: `signoff run --only clocks,structure` on this build
-  then reads OPEN (structure passing), which is not signed off.
-
-rtl, equiv, slack (setup +6.25 ps at SS, hold +5.52 ps at FF and +9.54
-ps at SS), electrical, routing, DRC, LVS, IR drop (0.75%), the bench,
-coverage and mutants pass, so run12's failures on rtl and hold are gone.
-The project's timing checks on the routed database pass (stage balance
-68.4 ps, lane fanout 24, SLVT 2.20%, gated flops 99.17%, utilization
-60.36%), and so do the hand-off reload check, the scan shift through
-all 16 chains, the reset check and idle power (14.79%, routed and
-extracted). Release 1.1 is not made: it needs the two clock misses mended,
-by an ECO on this routed database or in the tree stage, and then
-`make signoff` and `--release` on one commit.
+On run13's database the ECO stage's extraction ran under make, and its
+repair and routing session by the recipe's own command, outside make,
+while the port-skew step was being mended; make's stamp was then
+renewed (runs/run14.rst, section 1). So the release build did not run
+every stage from one make command. A `make signoff` from an empty build
+folder on the release commit has not been run; it would run every
+stage, the ECO stage included.
 
 The outline stays as fixed at RTL freeze (commit f01cda7). The changes
 since then (the lanes' reset register, the SRAM gates and the port
@@ -83,58 +72,57 @@ the same database only at the same count.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture is drawn from run13's final database (`make routed-image`):
+The picture is drawn from run14's final database (`make routed-image`):
 macros outlined and named, standard cells shaded by unit and density,
 signal wires as a light haze, no power straps.
 
-Still open: release 1.1, which needs the port skew of clk at SS and the
-clock slew at TT mended on a routed database (run13 misses both, and
-passes every other check); the port-skew room of clk, where the closure
-asks for 10 ps; one mutant survivor (seed 2 number 23, a gate clock
-inverted) argued, not proved; the ECO's routing, which has not finished
-on any database (off by default; a trial on run12 was stopped after its
-first pass with 1,840 violations); the lane registers that the four
-cloned lane feeders reach, which the rtl check compares by random runs
-and does not prove; doc/integration.rst, which describes release
-1.0's views (run9); and the items in signoff/pending. The figures of this README
-come from run9 unless marked run12 or run13, and from the CI of commit
-7edfb46 (15 minutes in a clean clone, beside a flow run).
+Still open: one mutant survivor (seed 2 number 23, a gate clock
+inverted) argued, not proved; the lane registers that the four cloned
+lane feeders reach, which the rtl check compares by random runs and
+does not prove; a `make signoff` from an empty build folder on the
+release commit, which has not been run (the release build's stages up to
+routing were made from empty on commit 65c9747, whose inputs to them are
+the same, and its ECO stage by hand, see above); the handover and rate
+behaviour at five and six lanes, which only the project's own lanes runs
+check (`make lanes`), since the sign-off bench builds N = 4; and the
+items in signoff/pending. The figures
+of this README come from run14 unless marked otherwise, and from the CI
+of commit 7edfb46 (15 minutes in a clean clone, beside a flow run).
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the figures
-of release 1.0 (run9, signed off) and of run13, the design of release
-1.1, which fails sign-off on the two clock figures marked. run9's
-sign-off runs are `make signoff` in clean clones of commit d719427 and
-of the release commit 647ce05; run13's is `make signoff` in a clean
-clone of commit 65c9747 (runs/run13.rst). "CI" is the CI test in a clean
-clone of commit 7edfb46.
+of release 1.1 (run14, runs/run14.rst), with release 1.0's (run9) in
+brackets where they differ. run14's sign-off is `make signoff
+SIGNOFF_ARGS=--record` on commit 3416889 over run13's routed database
+and the ECO stage; "CI" is the CI test in a clean clone of commit
+7edfb46.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +17.0 ps at SS (u_config/u_request to u_config/u_answer); run13 +6.25 ps at SS (qpmap_unit[3] to the QP-map writer's region sequencer gate) | run9 and run13, sign-off |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +1.48 ps at FF (SRAM write data of u_recip1, an estimate: typical SRAM view); crossings +8.4 ps at FF. run13: +5.52 ps at FF, +9.54 ps at SS | run9 and run13, sign-off |
-| Throughput | >= 2670 coefficients per 1000 cycles | 3790 at N = 4; run13 3802 | run9 and run13, sign-off bench |
-| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run9 and run13, sign-off bench |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.1% lines, 98.7% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run13, sign-off |
-| Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist; run13's rtl proves 9,853 of 9,940 registers and compares the rest by random runs | run9 and run13, sign-off |
-| Routing, DRC, LVS | pass | pass: 0 router violations, 0 opens and shorts, GDS traced to the cells' pins | run9 and run13, sign-off |
-| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF (run13: worst slew 280.8 ps at FF against 320 ps, worst load 11.8 of 23.0 fF) | run9 and run13, sign-off |
-| Clock slew | <= 60 ps at TT | 54.1 ps, no pin over; **run13 61.7 ps on 16 pins, missed** (signoff/pending) | run9 and run13, sign-off |
-| Clock port skew | within 5% of the period (44.65 ps) | 39.3 ps at SS, 27.0 ps at TT, 19.8 ps at FF; **run13 52.1 ps at SS, missed** (36.9 ps at TT, 32.0 ps at FF) | run9 and run13, sign-off |
-| Clock insertion delay | 350 ps at SS (specification) | 345.4 ps register mean at SS, 201.1 ps at FF; run13 341.1 ps at SS, 196.3 ps at FF | run9 and run13, hand-off clock figures |
-| Stage balance of the lanes | spread < 178.6 ps at SS | 82.2 ps; run13 68.4 ps (stages 768.0 to 836.4 ps) | run9 and run13, checks/stage_balance.tcl |
-| Fanout of flops feeding the lanes | <= 24 after cloning | 24; run13 24 (29 lane-feeding flops with the clones, none over) | run9 and run13, checks/lane_fanout.tcl |
-| SLVT share | <= 25% of cells | 1.71%; run13 2.20% (1,887 of 85,646 cells) | run9 and run13, checks/cell_mix.tcl |
-| Flops behind clock gates | >= 90% | 99.21%; run13 99.17% (9,849 of 9,931) | run9 and run13, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 16.32% (2.785 of 17.066 mW), missed. run12: 13.95% routed and extracted; run13: 14.79% (2.528 of 17.097 mW), routed and extracted, on a database that fails sign-off on its clocks | run9, run12 and run13, checks/idle_power |
-| Static IR drop | <= 3% per rail | 1.15% (VDD), 1.06% (VSS); run13 0.75% (VDD), 0.65% (VSS) | run9 and run13, sign-off |
-| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2), 54.12% at floorplan; 55.76% on main, in signoff/pending | run6 (run9's placement); CI of 7edfb46 |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +5.72 ps at SS, qpmap_unit[3] to the QP-map writer's region sequencer gate (run9 +17.0 ps) | run14, sign-off |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +3.49 ps at FF (a scan hop in the coefficient queue), +9.87 ps at SS (run9 +1.48 ps at FF) | run14, sign-off |
+| Throughput | >= 2670 coefficients per 1000 cycles | 3802 at N = 4 (run9 3790) | run14, sign-off bench |
+| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run14, sign-off bench |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.1% lines, 98.7% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run14, sign-off |
+| Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist; rtl proves 9,853 of 9,940 registers and compares the rest in 64 random runs with 0 differences | run14, sign-off |
+| Routing, DRC, LVS | pass | pass: 0 router violations, 0 opens and shorts, GDS traced to the cells' pins | run14, sign-off |
+| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF: worst slew 269.7 ps at FF against 320 ps, worst load 11.8 of 23.0 fF | run14, sign-off |
+| Clock slew | <= 60 ps at TT | 52.9 ps, no pin over (run9 54.1 ps) | run14, sign-off |
+| Clock port skew | within 5% of the period (44.65 ps) | 34.4 ps at SS (10.2 ps of room), 25.5 ps at TT, 21.8 ps at FF (run9 39.3 ps at SS) | run14, sign-off |
+| Clock insertion delay | 350 ps at SS (specification) | 341.2 ps register mean at SS, 196.3 ps at FF (run9 345.4 and 201.1 ps) | run14, hand-off clock figures |
+| Stage balance of the lanes | spread < 178.6 ps at SS | 71.4 ps, stages 766.9 to 838.3 ps (run9 82.2 ps) | run14, checks/stage_balance.tcl |
+| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (29 lane-feeding flops with the clones, none over) | run14, checks/lane_fanout.tcl |
+| SLVT share | <= 25% of cells | 2.20% (1,887 of 85,679 cells; run9 1.71%) | run14, checks/cell_mix.tcl |
+| Flops behind clock gates | >= 90% | 99.17% (9,849 of 9,931; run9 99.21%) | run14, checks/cell_mix.tcl |
+| Idle standard-cell power | <= 15% of workload power | 14.77% (2.528 of 17.117 mW), routed and extracted (run9 16.32%, missed) | run14, checks/idle_power |
+| Static IR drop | <= 3% per rail | 0.75% (VDD), 0.65% (VSS) (run9 1.15% and 1.06%) | run14, sign-off |
+| Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2); 55.76% at floorplan, in signoff/pending (run9 54.12%) | CI of 7edfb46 |
 | Pins, macros, layers, chains | plan | the other 12 rules of the placed-design check pass | CI of 7edfb46 |
-| Size | about 71,000 logic cells (ceiling 100,000) | 71,247 logic cells at N = 4; run13 73,856 | run9 and run13, sign-off |
-| Scan | 16 chains shift | 16 of 16 chains shift, longest 607 flops; run13 16 of 16, longest 667 flops | run9 and run13, checks/scan_shift |
-| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles; run13 the same | run9 and run13, checks/reset_xcheck |
-| Hand-off views | reload within a few ps of sign-off | largest model gap 0.57 ps, sign-off port paths within 0.05 ps; run13 largest model gap 6.38 ps (coef_ready output setup at FF, bound 8 ps), sign-off port paths within 0.05 ps | run9 and run13, `make handoff-check` |
+| Size | about 71,000 logic cells (ceiling 100,000) | 73,856 logic cells at N = 4 (run9 71,247) | run14, sign-off |
+| Scan | 16 chains shift | 16 of 16 chains shift, 652 to 667 flops on clk and 110 on s_axi_aclk (run9 longest 607) | run14, checks/scan_shift |
+| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run14, checks/reset_xcheck |
+| Hand-off views | reload within a few ps of sign-off | largest model gap 6.46 ps (coef_ready output setup at FF, bound 8 ps; run9 0.57 ps), sign-off port paths within 0.05 ps | run14, `make handoff-check` |
 
 Every open item stands in signoff/pending with its figure. The block is
 flat, with no hardened partition, so sign-off's own timing is the flat
@@ -145,7 +133,7 @@ timing and no separate flat-timing script is needed.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test: model checks and the product-row check, then side by side `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement with the placed-design check, its failing-input test, the gate depth step's inverter test and `signoff run --early`, and the SRAM read-data capture bench (15 minutes in a clean clone of 7edfb46, beside a flow run) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; the routed database goes to the finishing steps as it is, and `ECO=run` puts the ECO stage between them |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages under `build/orfs`, each run again only when the content of its inputs changes; the ECO stage runs between routing and the finishing steps, and `ECO=skip` leaves it out |
 | `make handoff` | GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF at SS and FF, SDC, clock figures and reports of the routed block in `build/handoff` (doc/integration.rst) |
 | `make handoff-check`, `make handoff-check-test` | Reloads the LEF and Liberty around a top and compares port timing with the routed block, and its failing-input test |
 | `make signoff` | Rebuilds everything, builds the views, runs `signoff run signoff/rivoli_qrm.toml` in both modes, the project's own checks and the reload check of the views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
@@ -161,9 +149,11 @@ timing and no separate flat-timing script is needed.
 `build/` may be a link to a folder outside the checkout; it is never
 committed. On run13 the flow took 3 minutes for synthesis, 13 for
 placement, 30 for the tree stage, 61 for global routing and 55 for
-detailed routing at fourteen threads (31.4 GB), and the finishing steps,
-views and sign-off run another 27; it should not share the machine with
-a sign-off run.
+detailed routing at fourteen threads (31.4 GB); on run14 the ECO stage
+took 3 minutes for its extraction and 72 for repair and routing (65 of
+them routing, 33.0 GB), and the finishing steps, views and sign-off
+run another 35. The flow should not share the
+machine with a sign-off run, nor two routing steps with each other.
 
 ## Tools
 
