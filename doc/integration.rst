@@ -17,12 +17,13 @@ coefficient parser and the target encoder's entropy stage. Its function,
 ports and registers are given in the specification and in the interface
 document.
 
-The block is signed off as release 1.1: ``signoff run --release`` on
-run14's build (runs/run14.rst), which is run13's routed database through
-the ECO stage, gave SIGNOFF PASS. Every figure below comes from run14
-unless its table names another run, and the views of section 2 were
-built from run14's ``6_final.odb`` by the ``make signoff`` of that
-build. Each table names
+Release 1.1 is not signed off yet: it waits for one ``make signoff``
+from an empty build folder on one commit that passes. Every figure below
+comes from run14 (runs/run14.rst), run13's routed database through the
+ECO stage, on which ``signoff run --release`` gave SIGNOFF PASS, unless
+its table names another run; that database's ECO repair and routing ran
+outside make. The views of section 2 were built from run14's
+``6_final.odb`` by the ``make signoff`` of that build. Each table names
 its source, so that a new run only replaces the values in the tables.
 
 2. Views
@@ -241,8 +242,9 @@ Both clocks must run while a reset is asserted, and each reset must stay
 asserted for at least 9 clk cycles (8.04 ns), alone or together. They can
 be asserted and released in any order. At power-up both are asserted
 together, and software waits for the AXI4-Lite readies before the first
-access, since no port accepts a transfer while the logic behind it, or
-the other domain's reset, is seen in reset. Inside the block each reset
+access, since no port accepts a transfer while the logic behind it is in
+reset, and the AXI4-Lite port also waits while the core's reset is seen.
+The stream ports run on through s_axi_aresetn. Inside the block each reset
 reaches its synchronizers within 893 ps of its pin (a maximum delay that
 ignores clock latency), so the chip needs no timing on the reset nets
 beyond its own distribution.
@@ -401,6 +403,9 @@ Item                    Figure on run14
 SRAM timing             paths through the SRAMs rest on their typical
                         views with a 10% derate; the worst SRAM hold is
                         +15.4 ps at FF into u_coef_path/g_bank[1]
+Release 1.1             not signed off: no ``make signoff`` from an empty
+                        build folder on one commit has passed yet; run14's
+                        ECO repair and routing ran outside make
 Outline                 55.76% of the core at floorplan against the 54%
                         of the outline fixed at RTL freeze (CI of commit
                         7edfb46); the outline and the LEF stay as in

@@ -9,15 +9,18 @@ requantizer lanes.
 
 ## Status
 
-**Release 1.1 is commit a864269**, signed off on run14 (runs/run14.rst):
-run13's routed database (commit 65c9747, made from an empty build folder
-at fourteen threads) through the ECO stage of commit 3416889, then
-`make signoff SIGNOFF_ARGS=--record` and `signoff run
-signoff/rivoli_qrm.toml --release` on that build. The first gave every
-check's items passing but reported the two pending rows of run13's clock
-misses as matching no failure; commit a864269 removes them, and the
-release run then gave `SIGNOFF PASS rivoli_qrm: 29 passed` with the lock
-compared and the record within its bounds.
+**Release 1.1 is not signed off.** Sign-off needs one `make signoff`
+from an empty build folder on one commit, every stage and the ECO stage
+run by make at the Makefile's fourteen threads, to give SIGNOFF PASS with
+the project's own checks passing, and then `signoff run --release` on
+that build. That run has not yet finished; the row release_1_1 in
+signoff/pending stands until it does. The figures below are run14's
+(runs/run14.rst), a database put together from parts: run13's routed
+database (commit 65c9747, from an empty build folder), whose ECO
+extraction ran under make and whose ECO repair and routing ran by the
+recipe's own command outside make, after which make's stamp was renewed
+by hand. `signoff run --release` on that build gave SIGNOFF PASS, but it
+does not show that a commit rebuilds it.
 
 Release 1.1 against release 1.0 (commit 647ce05, run9):
 
@@ -53,14 +56,6 @@ Release 1.1 against release 1.0 (commit 647ce05, run9):
   run13 had missed the port skew of clk at SS (52.1 ps against 44.65
   ps) and the clock slew at TT (61.7 ps against 60 ps); run14 reads 34.4
   ps and 52.9 ps.
-
-On run13's database the ECO stage's extraction ran under make, and its
-repair and routing session by the recipe's own command, outside make,
-while the port-skew step was being mended; make's stamp was then
-renewed (runs/run14.rst, section 1). So the release build did not run
-every stage from one make command. A `make signoff` from an empty build
-folder on the release commit has not been run; it would run every
-stage, the ECO stage included.
 
 The outline stays as fixed at RTL freeze (commit f01cda7). The changes
 since then (the lanes' reset register, the SRAM gates and the port
