@@ -17,13 +17,12 @@ coefficient parser and the target encoder's entropy stage. Its function,
 ports and registers are given in the specification and in the interface
 document.
 
-Release 1.1 is not signed off yet: it waits for one ``make signoff``
-from an empty build folder on one commit that passes. Every figure below
-comes from run14 (runs/run14.rst), run13's routed database through the
-ECO stage, on which ``signoff run --release`` gave SIGNOFF PASS, unless
-its table names another run; that database's ECO repair and routing ran
-outside make. The views of section 2 were built from run14's
-``6_final.odb`` by the ``make signoff`` of that build. Each table names
+The block is signed off as release 1.1: ``make signoff`` on commit
+7503841 from an empty build folder (run15, runs/run15.rst) gave SIGNOFF
+PASS with the project's checks passing, and ``signoff run --release`` on
+that build gave SIGNOFF PASS. Every figure below comes from run15 unless
+its table names another run, and the views of section 2 were built from
+run15's ``6_final.odb`` by that ``make signoff``. Each table names
 its source, so that a new run only replaces the values in the tables.
 
 2. Views
@@ -103,13 +102,13 @@ The models have these limits, which chip timing must respect:
 - An output has one clock-to-output arc, from its latest path. Hold at
   the chip against a block output must not be taken from the model, since
   the earliest change can be up to 156 ps sooner at SS (s_axi_wready,
-  run14).
+  run15).
   Use the netlist with SPEF for output hold, or the signed-off output
   hold budget of section 5.
 - Setup and hold values are single numbers, so they do not follow the
   slew of the chip's driver or the load it puts on an output. With the
   SDC's BUFx2 drivers and 4 fF loads the model differs from the flat
-  block by up to 23.3 ps at SS (coef_ready output setup, run14).
+  block by up to 23.3 ps at SS (coef_ready output setup, run15).
 - rst_n and s_axi_aresetn are bounded inside by a maximum delay that
   ignores clock latency (section 4), which no setup arc can express.
   Their model arcs are not used.
@@ -130,14 +129,14 @@ the abstract to a top port. Three sessions run for each corner:
 - ``model`` times the top under these constraints and compares the worst
   setup and hold slack of every port with the flat block. Every check
   must exist on both sides and agree within 8 ps. The largest gap of
-  run14 is the output setup of coef_ready, 6.46 ps at FF and 4.39 ps at
+  run15 is the output setup of coef_ready, 6.46 ps at FF and 4.39 ps at
   SS over 580 port checks. The model's pins must equal the routed
   block's in layer and rectangle.
 
 The check fails on a missing file, a crash or an unparsed report line.
 ``make handoff-check-test`` shows it failing on a Liberty with the setup
 arcs of coef_valid 20 ps later, on a LEF with coef_valid moved by one M4
-track, and on a missing Liberty. The functional figures of run14 are listed below
+track, and on a missing Liberty. The functional figures of run15 are listed below
 (worst slack of each kind in ps, over all data ports, resets aside).
 
 =====================  =======  =======  =========  =======  =======  =========
@@ -181,7 +180,7 @@ at its pin is part of the timing. The window below is the range of that
 phase within which every crossing path keeps its sign-off margins (27 ps
 setup and 8 ps hold uncertainty included). It is read from the crossing
 paths of the routed block with the flow constraints
-(``rivoli_qrm_clocks_*.txt``, run14).
+(``rivoli_qrm_clocks_*.txt``, run15).
 
 =======  ===============================================
 Corner   s_axi_aclk pin edge against the clk pin edge
@@ -191,7 +190,7 @@ FF       43.3 ps early to 14.2 ps late
 Both     43.3 ps early to 14.2 ps late
 =======  ===============================================
 
-On run14 the window holds aligned edges at every corner. The chip tree
+On run15 the window holds aligned edges at every corner. The chip tree
 must bring the rising edge of s_axi_aclk to the block's pin between 43.3
 ps before and 14.2 ps after the clk edge at its pin, with chip jitter
 counted in the block's uncertainty. The late side is the hold of the
@@ -204,7 +203,7 @@ The chip tree must deliver the clock to the registers that talk to the
 block at the block's mean register arrival, because the port budgets of
 section 5 count from it. The delays from the edge at each clock pin to
 the block's register clock pins are listed below, read from the routed
-database of run14 with the flow constraints (5% derates, the BUFx2 driver
+database of run15 with the flow constraints (5% derates, the BUFx2 driver
 of the SDC at the pin). Early and late are the extremes over all
 registers, and the mean is the mean arrival that the budgets use.
 
@@ -256,7 +255,7 @@ beyond its own distribution.
 --------
 
 Pins are 0.024 um wide and 0.084 um deep at the edge. Their sides and
-layers are listed below (LEF of run14, read back by a parse of the file).
+layers are listed below (LEF of run15, read back by a parse of the file).
 
 ===============================================  ======  =====  =====
 Group                                            Side    Layer  Pins
@@ -299,7 +298,7 @@ cycle they arrive (interface, section 1). Those two inputs cross the
 block from the west edge to the output stage at the east edge and are
 the longest input paths. The AXI4-Lite ports are registered in the
 s_axi_aclk domain. coef_ready reaches its pin with a slew of 204 ps at
-SS into 4 fF (run14), which the receiving cell must accept; qpmap_ready,
+SS into 4 fF (run15), which the receiving cell must accept; qpmap_ready,
 level_valid and dqp_valid reach theirs with 71 ps or less.
 
 Note that ``rivoli_qrm_common.sdc`` sources ``/opt/signoff/sdc.tcl`` of
@@ -319,7 +318,7 @@ cell. Since the drops of the chip grid and of the block add, the limit is
 shared out as follows.
 
 ===========================================  =========  =======================
-Part                                         Share      run14 sign-off (static)
+Part                                         Share      run15 sign-off (static)
 ===========================================  =========  =======================
 Block, from its M9 pins to every cell        1.5%       VDD 0.75% (5.22 mV),
                                                         VSS 0.65% (4.53 mV)
@@ -339,7 +338,7 @@ still holds the block to the whole 3%.
 Power is at TT on the bench's sustained workload (7.21 us, 3,802
 coefficients per 1000 cycles) and on its idle run (configuration
 written, both clocks running, no traffic), from the routed netlist of
-run14 with its SPEF. It is listed below.
+run15 with its SPEF. It is listed below.
 
 ======================================  ==========  ==========================
 Part                                    Power       Source
@@ -368,7 +367,7 @@ stitched by location and clock gate after global placement. In shift
 mode scan_en and scan_mode are 1, and both clocks come from the tester
 at 200 MHz (5 ns) and rise together. Every clock gate takes scan_en as its test enable.
 scan_mode is not read inside the block. The chains are listed below
-(scan shift check of run14).
+(scan shift check of run15).
 
 ==========  ==========  ==============  =========================
 Chains      Clock       Length (flops)  Ports
@@ -388,24 +387,21 @@ takes that condition as constant and disables the rising arc beside it,
 so no register behind a gate is clocked. The views, the hand-off check
 and sign-off read the sequential libraries without that condition. A
 chip-level session that times shift with the kit's libraries as shipped
-must do the same. The shift models of run14 time the scan ports.
+must do the same. The shift models of run15 time the scan ports.
 
 9. Open items
 =============
 
-The items still open on run14 are listed below. The sign-off command
-passes on run14; these are targets of the project's own checks and of the
+The items still open on run15 are listed below. The sign-off command
+passes on run15; these are targets of the project's own checks and of the
 closure.
 
 ======================  ===================================================
-Item                    Figure on run14
+Item                    Figure on run15
 ======================  ===================================================
 SRAM timing             paths through the SRAMs rest on their typical
                         views with a 10% derate; the worst SRAM hold is
                         +15.4 ps at FF into u_coef_path/g_bank[1]
-Release 1.1             not signed off: no ``make signoff`` from an empty
-                        build folder on one commit has passed yet; run14's
-                        ECO repair and routing ran outside make
 Outline                 55.76% of the core at floorplan against the 54%
                         of the outline fixed at RTL freeze (CI of commit
                         7edfb46); the outline and the LEF stay as in

@@ -288,7 +288,7 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - run13.rst
    * - run14
      - 65c9747 (run12's RTL): run13's routed database through the ECO stage of 3416889 (port registers moved, clock leaf nets split, block routed again from its global routes)
-     - GDS and full ``make signoff``: every check passes (clocks reported two stale pending rows, since removed); ``--release``: SIGNOFF PASS, 29 passed (commit a864269, release 1.1)
+     - GDS and full ``make signoff``: every check passes (clocks reported two stale pending rows, since removed); ``--release``: SIGNOFF PASS, 29 passed (commit a864269); its ECO repair and routing ran outside make
      - +6.81 after the ECO (flow's extraction); +5.72 at sign-off
      - 0
      - 22 ECO hold buffers; +3.49 at sign-off (FF)
@@ -296,3 +296,13 @@ of SS and FF. Area is the synthesized cell area (Liberty) with the SRAMs.
      - 0 (router, DRC, LVS)
      - not read (routed cell area 11,261 um2)
      - run14.rst
+   * - run15
+     - 7503841 (run12's RTL), from an empty build folder at 14 threads, every stage and the ECO stage under one ``make signoff``
+     - GDS and full ``make signoff``: SIGNOFF PASS, 28 passed, every project check passes; ``--release``: SIGNOFF PASS, 29 passed (commit 0627d4f) (release 1.1)
+     - +6.81 after the ECO (flow's extraction); +5.72 at sign-off
+     - 0
+     - 22 ECO hold buffers; +3.49 at sign-off (FF)
+     - 0
+     - 0 (router, DRC, LVS)
+     - not read (routed cell area 11,261 um2); routed and ECO databases the same as run14's
+     - run15.rst

@@ -162,7 +162,8 @@ Idle power is 14.77% of the workload's, within the 15% limit (run13
   has not been run. The stages up to routing of this build were made
   from empty on commit 65c9747, whose inputs to them are the same by
   content, and the ECO stage was run by hand as its recipe lines
-  (section 1).
+  (section 1). run15 (runs/run15.rst) is that run, on commit 7503841;
+  its routed and ECO databases are the same as this run's.
 * The port-skew step moves registers by whole buffer levels, so a
   register that it moves can land anywhere within about 20 ps of its
   old place; on run14 the region sequencer, moved from +52.2 ps, is

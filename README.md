@@ -9,25 +9,20 @@ requantizer lanes.
 
 ## Status
 
-**Release 1.1 is not signed off.** Sign-off needs one `make signoff`
-from an empty build folder on one commit, every stage and the ECO stage
-run by make at the Makefile's fourteen threads, to give SIGNOFF PASS with
-the project's own checks passing, and then `signoff run --release` on
-that build. That run has not yet finished; the row release_1_1 in
-signoff/pending stands until it does. The figures below are run14's
-(runs/run14.rst), a database put together from parts: run13's routed
-database (commit 65c9747, from an empty build folder), whose ECO
-extraction ran under make and whose ECO repair and routing ran by the
-recipe's own command outside make, after which make's stamp was renewed
-by hand. `signoff run --release` on that build gave SIGNOFF PASS, but it
-does not show that a commit rebuilds it.
+**Release 1.1 is commit 7503841**, signed off on run15 (runs/run15.rst):
+`make signoff SIGNOFF_ARGS=--record` on that commit, from an empty build
+folder at the Makefile's fourteen threads with the ECO stage, gave
+`SIGNOFF PASS rivoli_qrm: 28 passed` and every project check passing,
+and `signoff run signoff/rivoli_qrm.toml --release` on the same build at
+commit 0627d4f, which only removes the pending row of the release, gave
+`SIGNOFF PASS rivoli_qrm: 29 passed`, with the lock compared.
 
 Release 1.1 against release 1.0 (commit 647ce05, run9):
 
 * Idle power. Each SRAM is clocked through a gate that its access
   enable opens, the tree builder's balancing chains run in BUFx2 RVT
   cells, and global routing's hold repair takes more margin at the SRAM
-  clock pins. run14 reads 14.77% (2.528 of 17.117 mW), routed and
+  clock pins. run15 reads 14.77% (2.528 of 17.117 mW), routed and
   extracted, within the 15% limit that release 1.0 missed (16.32%).
 * Three port faults found at commit eb5c6fd, mended with bench tests
   that fail on it (design review, section 10). qpmap_ready and coef_ready now
@@ -50,11 +45,11 @@ Release 1.1 against release 1.0 (commit 647ce05, run9):
   from the mean clock arrival a buffer level earlier, or behind a delay
   buffer of their own, splits the clock leaf nets whose far pins are
   over 58 ps of slew at SS, repairs slew and hold, and routes the block
-  again from its global routes. On run13's database it moved 14
+  again from its global routes. On run15 it moved 14
   registers, added 3 clock delay buffers, 3 copies of leaf buffers, 5
-  slew and 22 hold buffers, and routed with 0 violations in 65 minutes.
-  run13 had missed the port skew of clk at SS (52.1 ps against 44.65
-  ps) and the clock slew at TT (61.7 ps against 60 ps); run14 reads 34.4
+  slew and 22 hold buffers, and routed with 0 violations. Without it
+  run13 missed the port skew of clk at SS (52.1 ps against 44.65
+  ps) and the clock slew at TT (61.7 ps against 60 ps); run15 reads 34.4
   ps and 52.9 ps.
 
 The outline stays as fixed at RTL freeze (commit f01cda7). The changes
@@ -67,57 +62,54 @@ the same database only at the same count.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture is drawn from run14's final database (`make routed-image`):
+The picture is drawn from run15's final database (`make routed-image`):
 macros outlined and named, standard cells shaded by unit and density,
 signal wires as a light haze, no power straps.
 
 Still open: one mutant survivor (seed 2 number 23, a gate clock
 inverted) argued, not proved; the lane registers that the four cloned
 lane feeders reach, which the rtl check compares by random runs and
-does not prove; a `make signoff` from an empty build folder on the
-release commit, which has not been run (the release build's stages up to
-routing were made from empty on commit 65c9747, whose inputs to them are
-the same, and its ECO stage by hand, see above); the handover and rate
+does not prove; the handover and rate
 behaviour at five and six lanes, which only the project's own lanes runs
 check (`make lanes`), since the sign-off bench builds N = 4; and the
 items in signoff/pending. The figures
-of this README come from run14 unless marked otherwise, and from the CI
+of this README come from run15 unless marked otherwise, and from the CI
 of commit 7edfb46 (15 minutes in a clean clone, beside a flow run).
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the figures
-of release 1.1 (run14, runs/run14.rst), with release 1.0's (run9) in
-brackets where they differ. run14's sign-off is `make signoff
-SIGNOFF_ARGS=--record` on commit 3416889 over run13's routed database
-and the ECO stage; "CI" is the CI test in a clean clone of commit
+of release 1.1 (run15, runs/run15.rst), with release 1.0's (run9) in
+brackets where they differ. run15's sign-off is `make signoff
+SIGNOFF_ARGS=--record` on commit 7503841 from an empty build folder;
+"CI" is the CI test in a clean clone of commit
 7edfb46.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +5.72 ps at SS, qpmap_unit[3] to the QP-map writer's region sequencer gate (run9 +17.0 ps) | run14, sign-off |
-| Hold at SS, TT and FF, 8 ps | >= 0 | +3.49 ps at FF (a scan hop in the coefficient queue), +9.87 ps at SS (run9 +1.48 ps at FF) | run14, sign-off |
-| Throughput | >= 2670 coefficients per 1000 cycles | 3802 at N = 4 (run9 3790) | run14, sign-off bench |
-| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run14, sign-off bench |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.1% lines, 98.7% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run14, sign-off |
-| Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist; rtl proves 9,853 of 9,940 registers and compares the rest in 64 random runs with 0 differences | run14, sign-off |
-| Routing, DRC, LVS | pass | pass: 0 router violations, 0 opens and shorts, GDS traced to the cells' pins | run14, sign-off |
-| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF: worst slew 269.7 ps at FF against 320 ps, worst load 11.8 of 23.0 fF | run14, sign-off |
-| Clock slew | <= 60 ps at TT | 52.9 ps, no pin over (run9 54.1 ps) | run14, sign-off |
-| Clock port skew | within 5% of the period (44.65 ps) | 34.4 ps at SS (10.2 ps of room), 25.5 ps at TT, 21.8 ps at FF (run9 39.3 ps at SS) | run14, sign-off |
-| Clock insertion delay | 350 ps at SS (specification) | 341.2 ps register mean at SS, 196.3 ps at FF (run9 345.4 and 201.1 ps) | run14, hand-off clock figures |
-| Stage balance of the lanes | spread < 178.6 ps at SS | 71.4 ps, stages 766.9 to 838.3 ps (run9 82.2 ps) | run14, checks/stage_balance.tcl |
-| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (29 lane-feeding flops with the clones, none over) | run14, checks/lane_fanout.tcl |
-| SLVT share | <= 25% of cells | 2.20% (1,887 of 85,679 cells; run9 1.71%) | run14, checks/cell_mix.tcl |
-| Flops behind clock gates | >= 90% | 99.17% (9,849 of 9,931; run9 99.21%) | run14, checks/cell_mix.tcl |
-| Idle standard-cell power | <= 15% of workload power | 14.77% (2.528 of 17.117 mW), routed and extracted (run9 16.32%, missed) | run14, checks/idle_power |
-| Static IR drop | <= 3% per rail | 0.75% (VDD), 0.65% (VSS) (run9 1.15% and 1.06%) | run14, sign-off |
+| Setup at SS, 893 ps, 5% OCV, 27 ps uncertainty | WNS >= 0 at sign-off | +5.72 ps at SS, qpmap_unit[3] to the QP-map writer's region sequencer gate (run9 +17.0 ps) | run15, sign-off |
+| Hold at SS, TT and FF, 8 ps | >= 0 | +3.49 ps at FF (a scan hop in the coefficient queue), +9.87 ps at SS (run9 +1.48 ps at FF) | run15, sign-off |
+| Throughput | >= 2670 coefficients per 1000 cycles | 3802 at N = 4 (run9 3790) | run15, sign-off bench |
+| Requantizer latency | identical, <= 13 cycles | L = 5 on every beat (assertion in every bench run) | run15, sign-off bench |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass: 99.1% lines, 98.7% branches; mutants 29 of 30 and 19 of 20 (survivors in signoff/pending) | run15, sign-off |
+| Equivalence, gate-level simulation | pass | equiv, rtl and gatesim pass on the final netlist; rtl proves 9,853 of 9,940 registers and compares the rest in 64 random runs with 0 differences | run15, sign-off |
+| Routing, DRC, LVS | pass | pass: 0 router violations, 0 opens and shorts, GDS traced to the cells' pins | run15, sign-off |
+| Input slew and capacitance | limits of the libraries | pass at SS, TT and FF: worst slew 269.7 ps at FF against 320 ps, worst load 11.8 of 23.0 fF | run15, sign-off |
+| Clock slew | <= 60 ps at TT | 52.9 ps, no pin over (run9 54.1 ps) | run15, sign-off |
+| Clock port skew | within 5% of the period (44.65 ps) | 34.4 ps at SS (10.2 ps of room), 25.5 ps at TT, 21.8 ps at FF (run9 39.3 ps at SS) | run15, sign-off |
+| Clock insertion delay | 350 ps at SS (specification) | 341.2 ps register mean at SS, 196.3 ps at FF (run9 345.4 and 201.1 ps) | run15, hand-off clock figures |
+| Stage balance of the lanes | spread < 178.6 ps at SS | 71.4 ps, stages 766.9 to 838.3 ps (run9 82.2 ps) | run15, checks/stage_balance.tcl |
+| Fanout of flops feeding the lanes | <= 24 after cloning | 24 (29 lane-feeding flops with the clones, none over) | run15, checks/lane_fanout.tcl |
+| SLVT share | <= 25% of cells | 2.20% (1,887 of 85,679 cells; run9 1.71%) | run15, checks/cell_mix.tcl |
+| Flops behind clock gates | >= 90% | 99.17% (9,849 of 9,931; run9 99.21%) | run15, checks/cell_mix.tcl |
+| Idle standard-cell power | <= 15% of workload power | 14.77% (2.528 of 17.117 mW), routed and extracted (run9 16.32%, missed) | run15, checks/idle_power |
+| Static IR drop | <= 3% per rail | 0.75% (VDD), 0.65% (VSS) (run9 1.15% and 1.06%) | run15, sign-off |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze | die 210.168 x 140.13 um (29,451 um2); 55.76% at floorplan, in signoff/pending (run9 54.12%) | CI of 7edfb46 |
 | Pins, macros, layers, chains | plan | the other 12 rules of the placed-design check pass | CI of 7edfb46 |
-| Size | about 71,000 logic cells (ceiling 100,000) | 73,856 logic cells at N = 4 (run9 71,247) | run14, sign-off |
-| Scan | 16 chains shift | 16 of 16 chains shift, 652 to 667 flops on clk and 110 on s_axi_aclk (run9 longest 607) | run14, checks/scan_shift |
-| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run14, checks/reset_xcheck |
-| Hand-off views | reload within a few ps of sign-off | largest model gap 6.46 ps (coef_ready output setup at FF, bound 8 ps; run9 0.57 ps), sign-off port paths within 0.05 ps | run14, `make handoff-check` |
+| Size | about 71,000 logic cells (ceiling 100,000) | 73,856 logic cells at N = 4 (run9 71,247) | run15, sign-off |
+| Scan | 16 chains shift | 16 of 16 chains shift, 652 to 667 flops on clk and 110 on s_axi_aclk (run9 longest 607) | run15, checks/scan_shift |
+| Reset | no control output unknown after reset | 9 control outputs known in 50 cycles after resets of 9 cycles | run15, checks/reset_xcheck |
+| Hand-off views | reload within a few ps of sign-off | largest model gap 6.46 ps (coef_ready output setup at FF, bound 8 ps; run9 0.57 ps), sign-off port paths within 0.05 ps | run15, `make handoff-check` |
 
 Every open item stands in signoff/pending with its figure. The block is
 flat, with no hardened partition, so sign-off's own timing is the flat
@@ -142,12 +134,12 @@ timing and no separate flat-timing script is needed.
 | `python3 tests/gen_cases.py --lanes 4 5 6` | Regenerates the test cases from the reference model |
 
 `build/` may be a link to a folder outside the checkout; it is never
-committed. On run13 the flow took 3 minutes for synthesis, 13 for
-placement, 30 for the tree stage, 61 for global routing and 55 for
-detailed routing at fourteen threads (31.4 GB); on run14 the ECO stage
-took 3 minutes for its extraction and 72 for repair and routing (65 of
-them routing, 33.0 GB), and the finishing steps, views and sign-off
-run another 35. The flow should not share the
+committed. On run15 `make signoff` took 4 hours 43 minutes from an
+empty build folder at fourteen threads: 24 minutes to detailed
+placement, 30 for the tree stage, 52 for global routing, 62 for
+detailed routing (30.8 GB), 62 for the ECO stage (its routing of the
+whole block 54, 33.3 GB), 5 for the finishing steps and
+GDS, and 48 for the views, the sign-off run and the project's checks. The flow should not share the
 machine with a sign-off run, nor two routing steps with each other.
 
 ## Tools
